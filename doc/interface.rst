@@ -4,7 +4,7 @@ Sado-RTI interface
 
 Sado-RTI has two levels. The top, ``sado_top``, faces traversal, hit processing and the register bus. The tile, ``sado_tile``, is placed eight times inside it, as ``u_tile0`` to ``u_tile3`` in the north row from west to east and ``u_tile4`` to ``u_tile7`` in the south row. Tile t sits in row t / 4 and column t mod 4. This document gives everything that you see at the ports and registers of both levels. The function and the arithmetic are in the Sado-RTI design specification.
 
-The job, fill, result and scan ports are synchronous to the rising edge of ``clk``, and the AXI4-Lite ports to the rising edge of ``s_axi_aclk``. A valid/ready transfer takes place on a rising edge at which valid and ready are both high. Once you raise a valid you must hold it and its data unchanged until the transfer.
+The job, fill, result and scan ports are synchronous to the rising edge of ``clk``, and the AXI4-Lite ports to the rising edge of ``s_axi_aclk``. Cycle n of a clock runs from one rising edge to the next, and the edge that ends it is the edge of cycle n. A valid/ready transfer takes place on a rising edge at which valid and ready are both high, and a transfer in cycle n is sampled by the edge of cycle n. Once you raise a valid you must hold it and its data unchanged until the transfer.
 
 
 Top ports
@@ -389,15 +389,25 @@ A miss has every field except the tag at zero. The values are defined in the spe
 Jobs
 ----
 
-A job transfer puts the job into the queue. ``job_ready`` is high when the top holds fewer than 64 jobs that it has accepted and not yet dispatched, and the core is not in reset. Because it depends only on the state at the start of the cycle, a dispatch from a full queue raises ``job_ready`` in the next cycle. A job accepted into an empty queue is never dispatched in the cycle in which it arrives. Jobs are dispatched in the order in which they were accepted, and their results leave in the same order.
+A job transfer puts the job into the queue. The queue level counts a job from the edge that samples its transfer to the edge of its dispatch cycle, so a transfer and a dispatch in one cycle leave it unchanged. ``job_ready`` is high in cycle n + 1 when the level after the edge of cycle n is below 64 and the core is not in reset. It therefore falls in the cycle after the transfer that brings the level to 64, and it rises in the cycle after a dispatch from a full queue.
 
-A job without contention leaves its result after the block latency B of the specification. Every job sees its lattice as it stands when the job is dispatched.
+Only the job at the head of the queue can be dispatched. A job transferred into an empty queue reaches the head in the fourth cycle after its transfer, which is its earliest dispatch. Jobs are dispatched in the order in which they were accepted, and their results leave in the same order. A job without contention has its result on ``res_valid`` after the block latency B of the specification, section Block latency.
 
 
 Fills
 -----
 
-A fill transfer writes two rows of one lattice into the fill buffer, and the buffer writes them into the banks later. ``fill_ready`` is high when at least two of the buffer's eight rows are free and the core is not in reset.
+A fill transfer writes two rows of one lattice into the fill buffer, and the buffer writes them into the banks later. The buffer holds four beats in transfer order. A beat is held from the edge that samples its transfer to the edge at which its last row is written. ``fill_ready`` is high in cycle n + 1 when fewer than four beats are held after the edge of cycle n and the core is not in reset. It therefore falls in the cycle after the transfer that fills the fourth slot, and it rises in the cycle after the edge that frees a slot.
+
+Only the oldest beat is written. Its row 2q goes to bank 2q and its row 2q + 1 to bank 2q + 1, each at the edge of a cycle c in which all of the following hold:
+
+* no lane reads that bank in cycle c,
+* no load of the beat's lattice reads any bank in cycle c, including a load whose first read is in cycle c,
+* the beat did not become the oldest in cycle c through its own transfer in cycle c - 1.
+
+Both rows of a beat can be written in one cycle. The next beat becomes the oldest in the cycle after the edge that writes the last row of the one before it. A beat transferred in cycle f into an empty buffer is therefore written at the edge of cycle f + 2 at the earliest.
+
+A job dispatched in cycle d loads its lattice in cycles d + 1 to d + 8, one bank a cycle. A row waits in the buffer from the cycle after its beat's transfer up to and including the cycle in which it is written. The head job is not dispatched in a cycle in which a row of its lattice waits. It can be dispatched in the cycle after that row's write edge, and it then reads the new row. A job sees exactly the rows written at or before the edge of its dispatch cycle.
 
 You must follow two rules for every lattice:
 
@@ -413,11 +423,13 @@ The table gives the outcome wherever fills meet loads and queued jobs.
    * - Case
      - Outcome
    * - Beats accepted before the job, as the first rule requires.
-     - The job sees the new lattice. If a row of it still waits in the fill buffer when the job reaches the head, the job waits, and ``STALL_FILL`` counts.
+     - The job sees the new lattice. While a row of it waits, the job waits at the head and ``STALL_FILL`` counts.
+   * - A fill row and a load meet on one bank.
+     - Loads always go first. The row waits, and the load reads the old content.
    * - A row of lattice X waits while a load of X runs.
-     - The row is written after the load ends, and the load sees the old lattice whole.
-   * - A row waits for a bank that a lane reads in that cycle.
-     - The row waits. Loads always go first.
+     - The row is written at the earliest in the cycle after the load's last read, so the load sees the old lattice whole.
+   * - The oldest beat waits for a load of its lattice.
+     - Every later beat waits with it, whatever its lattice.
    * - Two beats with the same ``fill_addr``.
      - The rows are written in the order in which the beats were accepted, so the later beat wins.
    * - A beat accepted in or after the cycle of a job that uses its lattice, or a refill that breaks the second rule.
@@ -433,7 +445,9 @@ Results and credits
 
 ``res_valid`` is high for one cycle for each result, and ``res_data`` holds the result in that cycle. The port has no ready, and you must take every result. The top dispatches a job only against a credit for your result buffer, and it holds at most ``CREDIT_DEPTH_MAX`` = 64 credits.
 
-The credit counter resets to zero. You grant your buffer depth with ``res_credit`` pulses, starting in the first cycle in which ``job_ready`` is high after the core reset, and you return one credit for each result that you take. The depth you must grant for full rate and for the workload floor is derived in the specification, section Credit loop. The top registers ``res_credit``, so a pulse in cycle n is counted in cycle n + 1, and the cases below refer to the cycle in which a credit is counted.
+The credit counter resets to zero. You grant your buffer depth with ``res_credit`` pulses, starting in the first cycle in which the ports are open after the core reset (section Core reset), and you return one credit for each result that you take. The depth you must grant for full rate and for the workload floor is derived in the specification, section Credit loop.
+
+The top registers ``res_credit``. A pulse in cycle n is added to the count at the edge of cycle n + 1, together with any dispatch in cycle n + 1, and the credit can first be used by a dispatch in cycle n + 2. The cases below refer to the adding cycle n + 1.
 
 .. list-table::
    :header-rows: 1
@@ -441,19 +455,17 @@ The credit counter resets to zero. You grant your buffer depth with ``res_credit
 
    * - Case
      - Outcome
-   * - A credit is counted in a cycle without a dispatch.
+   * - A credit is added in a cycle without a dispatch.
      - The count rises by one.
-   * - A credit is counted in the cycle of a dispatch.
+   * - A credit is added in the cycle of a dispatch.
      - The count is unchanged.
    * - The count is zero.
-     - No job is dispatched. ``STALL_CREDIT`` counts while the queue holds a job and the block is enabled.
-   * - The count is zero and a credit is counted.
-     - The credit can be used from the next cycle.
-   * - The count is 64 and a credit is counted without a dispatch.
-     - The count stays at 64 and ``CREDIT_OVERFLOW`` is set.
-   * - The count is 64 and a credit is counted in the cycle of a dispatch.
+     - No job is dispatched, and ``STALL_CREDIT`` counts.
+   * - The count is 64 and a credit is added without a dispatch.
+     - The count stays at 64, and ``CREDIT_OVERFLOW`` is set at the edge of the adding cycle.
+   * - The count is 64 and a credit is added in the cycle of a dispatch.
      - The count stays at 64 and no error is set.
-   * - ``res_credit`` is high while the core is in reset, or before ``job_ready`` first rises after it.
+   * - ``res_credit`` is high in a cycle in which the ports are not open.
      - The credit is lost.
 
 
@@ -472,7 +484,7 @@ The top guarantees that a tile's next job arrives at least 16 cycles after its p
 Registers
 ---------
 
-The AXI4-Lite slave has 32-bit registers at byte addresses. Address bits [1:0] are ignored. The slave holds at most one write and one read at a time, and you may present the write address and write data in either order. Every response is OKAY. A read of an unmapped address returns 0. A write to a read-only or unmapped address is ignored.
+The AXI4-Lite slave has 32-bit registers at byte addresses. Address bits [1:0] are ignored. The slave holds at most one write and one read at a time, and the two can be in progress together. Every response is OKAY. A read of an unmapped address returns 0. A write to a read-only or unmapped address is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -522,17 +534,17 @@ The AXI4-Lite slave has 32-bit registers at byte addresses. Address bits [1:0] a
      - STALL_CREDIT
      - RO
      - 0
-     - Cycles in which the queue holds a job, the block is enabled and no credit is held.
+     - Cycles in which the head holds a job, ENABLE is 1 and no credit is held.
    * - 0x24
      - STALL_TILE
      - RO
      - 0
-     - Cycles in which the head waits for a free enabled tile while a credit is held.
+     - Cycles in which the head holds a job, ENABLE is 1 and a credit is held, but no enabled tile is free.
    * - 0x28
      - STALL_FILL
      - RO
      - 0
-     - Cycles in which the head waits for its lattice's fill while a credit and a tile are available.
+     - Cycles in which the head holds a job, ENABLE is 1, a credit is held and an enabled tile is free, but a row of the head's lattice waits in the fill buffer.
 
 .. list-table::
    :header-rows: 1
@@ -543,10 +555,10 @@ The AXI4-Lite slave has 32-bit registers at byte addresses. Address bits [1:0] a
      - Field
    * - CONTROL
      - [0]
-     - ENABLE. The dispatcher dispatches only while it is 1.
+     - ENABLE. The dispatcher dispatches only while it is 1. Written when ``wstrb[0]`` is set.
    * - CONTROL
      - [15:8]
-     - TILE_ENABLE. Bit t lets the dispatcher give jobs to tile t.
+     - TILE_ENABLE. Bit t lets the dispatcher give jobs to tile t. Written when ``wstrb[1]`` is set.
    * - STATUS
      - [6:0]
      - QUEUE_LEVEL, jobs accepted and not yet dispatched, 0 to 64.
@@ -555,17 +567,41 @@ The AXI4-Lite slave has 32-bit registers at byte addresses. Address bits [1:0] a
      - CREDITS, credits held, 0 to 64.
    * - STATUS
      - [23:16]
-     - TILE_BUSY. Bit t is 1 while tile t holds a job whose result has not left the block.
+     - TILE_BUSY. Bit t is 1 from the cycle after the dispatch of a job to tile t through the cycle in which the result of its last job is on ``res_valid``.
    * - STATUS
      - [24]
      - CREDIT_OVERFLOW, a copy of ERROR bit 0.
    * - ERROR
      - [0]
-     - CREDIT_OVERFLOW. Set by a credit return beyond ``CREDIT_DEPTH_MAX``, cleared by writing 1.
+     - CREDIT_OVERFLOW. Set by a credit return beyond ``CREDIT_DEPTH_MAX``, cleared by a write with ``wstrb[0]`` and ``wdata[0]`` set.
 
-Bits not listed read as 0 and ignore writes. The six counters are 32 bits wide, count in the ``clk`` domain, wrap from 0xFFFFFFFF to 0 and ignore writes. The three stall counters are exclusive. At most one of them counts in a cycle, and none counts while ENABLE is 0. The counters and ERROR are cleared by the core reset only, and CONTROL by the AXI reset only.
+Bits not listed read as 0 and ignore writes. The seven counters are 32 bits wide, count in the ``clk`` domain, wrap from 0xFFFFFFFF to 0 and ignore writes. Each counts an event in the cycle in which it occurs. The three stall counters are exclusive, and they see ENABLE with the same timing as the dispatcher (section Register access timing). The counters and ERROR are cleared by the core reset only, and CONTROL by the AXI reset only.
 
-A read returns all 32 bits of a register as they stand after one ``clk`` cycle, the sampling cycle, which lies at a fixed offset from the read address transfer (set at first synthesis). STATUS and the counters include every event up to and including the sampling cycle and none after it.
+Register access timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read address transfer takes place in one ``aclk`` cycle, which spans two ``clk`` cycles. The first of them, in which ``aclk`` is high, is the sampling cycle of the read. All 32 bits of the value come from that one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Timing
+   * - Read of a counter
+     - Includes every event of the sampling cycle and of earlier cycles, and none of later cycles.
+   * - Read of STATUS or ERROR
+     - Returns the register as it stands at the end of the sampling cycle.
+   * - Read of CONTROL
+     - Returns the register as it stands after the edge of the read address transfer.
+   * - Read data
+     - ``s_axi_rvalid`` rises with the data one ``aclk`` cycle after the read address transfer. ``s_axi_arready`` is low from the read address transfer until the read data transfer, and high again from the edge of the read data transfer.
+   * - Write
+     - The write address and the write data can come in either order or together. ``s_axi_bvalid`` rises one ``aclk`` cycle after the later of the two transfers. ``s_axi_awready`` and ``s_axi_wready`` are each low from their own transfer until the write response transfer, and high again from its edge.
+   * - Write of CONTROL
+     - CONTROL changes at the ``aclk`` edge at which ``s_axi_bvalid`` rises. The dispatcher uses the new enables for every dispatch from the ``clk`` cycle that starts one ``clk`` edge after that ``aclk`` edge, which is the second ``clk`` cycle of the first ``aclk`` cycle with ``s_axi_bvalid`` high.
+   * - Write of 1 to ERROR bit 0
+     - The bit is cleared at the ``clk`` edge one ``clk`` cycle after the ``aclk`` edge at which ``s_axi_bvalid`` rises. A read whose read address transfer comes after the write response transfer sees the cleared bit, unless a new overflow has set it again.
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +612,8 @@ A read returns all 32 bits of a register as they stand after one ``clk`` cycle, 
    * - A write data transfer and a read address transfer to one address in the same ``aclk`` cycle.
      - The read returns the value from before the write.
    * - A write of CONTROL while jobs run.
-     - The new enables apply to every dispatch from the cycle in which ``s_axi_bvalid`` rises, at the latest. Jobs already dispatched finish, and queued jobs wait while the block or every tile is disabled. Job and fill transfers continue until the queue is full.
-   * - A write of 1 to ERROR bit 0 in the cycle of a new credit overflow.
+     - Jobs already dispatched finish, and queued jobs wait while the block or every tile is disabled. Job and fill transfers continue until the queue is full.
+   * - A new credit overflow in the ``clk`` cycle that ends at the clearing edge of ERROR bit 0.
      - The bit stays set.
    * - A write of 1 to ERROR bit 0 while the count is still at 64.
      - The bit is cleared, and only a new overflow sets it again.
@@ -599,7 +635,7 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
      - Cleared. Beats still in the fill buffer are lost.
      - Kept.
    * - Dispatcher
-     - Round robin restarts at tile 0 and every tile is free.
+     - Round robin restarts at tile 0, and every tile is free and not busy.
      - Kept.
    * - Credits, ERROR, counters
      - Cleared.
@@ -614,30 +650,30 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
      - Frozen with ``aclk`` and resumed afterwards.
      - Cleared. A transfer in progress is dropped without a response.
    * - ``job_ready``, ``fill_ready``, ``res_valid``
-     - Low.
+     - Low as soon as ``rst_n`` falls.
      - Unchanged.
    * - AXI ready and valid outputs
      - Held, with ``s_axi_aclk`` stopped.
      - Low from the assertion, also before ``aclk`` has run.
    * - ``aclk``, ``s_axi_aclk``
-     - Finish the high phase and stop low within three ``clk`` cycles.
+     - Finish the high phase and stay low from the third ``clk`` edge after ``rst_n`` falls.
      - Keep running.
 
 Core reset
 ~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
+You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls, and the top's logic and the tiles, which take it through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
 
-The core reset ends a fixed number of ``clk`` cycles after ``rst_n`` rises (set at first synthesis). ``job_ready`` and ``fill_ready`` rise in the first cycle after that, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` restarts within three ``clk`` cycles after ``rst_n`` rises, and an AXI transfer that was frozen completes after it.
+After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns a value sampled around the start of the reset, and whether its counters are already cleared is not defined.
 
 AXI reset
 ~~~~~~~~~
 
-You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn`` and stay low until the reset has passed the two flops after its release. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready.
+You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn``. The AXI registers are cleared at the third ``aclk`` edge with ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the third ``aclk`` edge after it rises. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready.
 
 Both resets
 ~~~~~~~~~~~
 
-You may assert the two resets in either order. ``aclk`` stops during the core reset, so the AXI registers are cleared only after ``aclk`` runs again. Hold ``s_axi_aresetn`` low until at least 12 ``clk`` cycles after ``rst_n`` rises, which gives the AXI reset its 4 ``aclk`` cycles after ``aclk`` restarts. At power-up you must apply both resets in this way, because neither reset clears the other domain.
+You may assert the two resets in either order. ``aclk`` stops during the core reset, so the AXI registers are cleared only after ``aclk`` runs again. Hold ``s_axi_aresetn`` low until at least 12 ``clk`` cycles after ``rst_n`` rises, which gives the AXI reset its 4 ``aclk`` cycles after ``aclk`` restarts. At power-up you must apply both resets in this way, because neither reset clears the other domain. Until the AXI reset has been applied once with ``aclk`` running, CONTROL is undefined, and jobs may stall or go to any tile.
 
 During scan shift both resets are held deasserted.

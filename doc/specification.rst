@@ -106,52 +106,52 @@ The height field holds the ray's height at the refined point, clamped into the s
 Tile pipeline
 -------------
 
-The tile is one pipeline with a fixed schedule. It takes a job at most every 16 cycles and holds up to five jobs at once. Cycle 0 of a job is the cycle in which the tile samples the job on its job bus. The eight rows of the job's lattice arrive on the tile's own lane in cycles 0 to 7.
+The tile is one pipeline with a fixed schedule. It takes a job at most every 16 cycles and holds up to five jobs at once. Cycle 0 of a job is the cycle in which the tile samples the job on its job bus. The eight rows of the job's lattice arrive on the tile's own lane in cycles 0 to 7. The cycles in the table are those in which a stage's logic works, and its result is registered at the end of its last cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 27 55
+   :widths: 18 22 60
 
    * - Stage
      - Cycles
      - Contents
    * - Load
-     - 0 to 7
-     - Writes the eight rows into the job's lattice entry, one row a cycle.
+     - 1 to 8
+     - Writes each row into the job's lattice entry in the cycle after it arrives.
    * - March
-     - sample s issued in cycle 8 + s
+     - 6 + s for sample s
      - Computes the 16 positions by accumulating the step.
    * - Evaluator
-     - E cycles a sample, E <= 7
-     - Clamps, locates, reads three vertices on ports 0 to 2, interpolates and compares.
+     - 7 + s to 13 + s for sample s
+     - Clamps and locates in 2 cycles, then reads three vertices on ports 0 to 2, interpolates and compares in 5.
    * - Crossing pick
-     - P cycles, P <= 2
+     - 29 to 30
      - Finds the first sign change and selects the bracket.
    * - Secant step 1
-     - enters in cycle X = 23 + E + P
-     - Adds the magnitudes, divides, computes four products, clamps, locates, reads on ports 3 to 5, interpolates, compares and narrows.
+     - 31 to 52
+     - Adds the magnitudes (1 cycle), divides (10), computes four products and the new point (3), clamps and locates (2), reads on ports 3 to 5 in cycle 47, interpolates and compares (5) and narrows (1).
    * - Secant step 2
-     - enters in cycle X + 22
-     - Repeats step 1 on the narrowed bracket, without narrowing.
+     - 53 to 68
+     - Repeats step 1 on the narrowed bracket up to the locate. It reads no vertices, because the result needs the micro-triangle index but not the surface height.
    * - Result
-     - R cycles, R <= 2
+     - 69
      - Formats the result and puts it on the result chain.
 
-The tile latency is L = X + 44 + R cycles from cycle 0 to the cycle in which res_out_valid is high. It is one fixed number for every job, at most 78 with the bounds above (exact value set at first synthesis).
+The tile latency is L = 70 cycles from cycle 0 to the cycle in which res_out_valid is high, the same for every job.
 
 Secant spacing
 ~~~~~~~~~~~~~~
 
 Both secant steps use one resample unit, which holds the divider, the products and read ports 3 to 5. The unit is fully pipelined and takes one request a cycle. Step 2 enters it ``SECANT_SPACING`` = 22 cycles after step 1. This is the smallest spacing in which the sum of magnitudes, a 21-bit divide, the products, the locate, the register-file read, the interpolation and the compare each fit their stages at 909 ps. A spacing of 15 cycles, as first planned, leaves the divider too few stages.
 
-Step 2 of job j enters the unit in cycle a_j + X + 22, where a_j is the job's arrival. Step 1 of the next job enters in cycle a_{j+1} + X. The two meet only when a_{j+1} - a_j = 22. Because jobs arrive at least 16 cycles apart, any later job arrives at least 32 cycles after job j and cannot meet it. The dispatcher therefore never gives a tile a job exactly 22 cycles after the tile's previous job, and the resample unit never sees two requests in one cycle. The tile asserts this in simulation.
+Step 2 of job j enters the unit in cycle a_j + 53, where a_j is the job's arrival. Step 1 of the next job enters in cycle a_{j+1} + 31. The two meet only when a_{j+1} - a_j = 22. Because jobs arrive at least 16 cycles apart, any later job arrives at least 32 cycles after job j and cannot meet it. The dispatcher therefore never gives a tile a job exactly 22 cycles after the tile's previous job, and the resample unit never sees two requests in one cycle. The tile asserts this in simulation.
 
 Lattice and context entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lattice register file has six read ports. Ports 0 to 2 serve the march evaluator and ports 3 to 5 serve the resample unit. Job n of a tile uses lattice entry n mod N. Job n + N overwrites that entry from its own cycle 0, which comes at least 16N cycles after job n's cycle 0. The entry is therefore safe when job n's last read, in cycle Y, satisfies Y < 16N, which gives N = ceil((Y + 1) / 16). The last read is the vertex read of secant step 2, which falls between cycles 64 and 79 for the planned schedule. The file therefore holds five entries (set at first synthesis).
+The lattice register file has six read ports. Ports 0 to 2 serve the march evaluator and ports 3 to 5 serve the resample unit. Job n of a tile uses lattice entry n mod N. Job n + N overwrites that entry from its own cycle 0, which comes at least 16N cycles after job n's cycle 0. The entry is therefore safe when job n's last read, in cycle Y, satisfies Y < 16N, which gives N = ceil((Y + 1) / 16). The last read is the vertex read of secant step 1 in cycle 47, so the file holds three entries.
 
-Every field of the job context follows the same rule with its own last use, or is carried down the pipeline from its last entry read. The tag, last used by the result stage in cycle L - 1, needs ceil(L / 16) entries or rides with the pipeline. Values that bypass stages in this way are delay-matched (see Relation to the parallel-prefix references).
+Every field of the job context follows the same rule with its own last use, or is carried down the pipeline from its last entry read. A field that is written in cycle 1 rather than cycle 0 gains one cycle. The start and step are written in cycle 1 and last read in cycle 32, and job n + 2 writes them in cycle 33 at the earliest, so they take two entries. The tag, written in cycle 1 and last used by the result stage in cycle 69, takes five entries. Values that bypass stages in this way are delay-matched (see Relation to the parallel-prefix references).
 
 Evaluators
 ~~~~~~~~~~
@@ -202,12 +202,45 @@ The result chains of the two rows are merged and registered on ``res_valid`` and
 Credits
 ~~~~~~~
 
-Because the result port has no back-pressure, a job is dispatched only against a credit for traversal's result buffer. The credit counter resets to zero. Traversal grants its buffer depth with ``res_credit`` pulses, one credit a cycle, from the first cycle after the core reset ends. A dispatch takes one credit. A return beyond ``CREDIT_DEPTH_MAX`` saturates the counter and sets the sticky ``CREDIT_OVERFLOW`` bit. The depth that traversal must grant is derived under Budgets.
+Because the result port has no back-pressure, a job is dispatched only against a credit for traversal's result buffer. The credit counter resets to zero. Traversal grants its buffer depth with ``res_credit`` pulses, one credit a cycle, from the first cycle in which the ports are open after the core reset. A dispatch takes one credit. A return beyond ``CREDIT_DEPTH_MAX`` saturates the counter and sets the sticky ``CREDIT_OVERFLOW`` bit. The depth that traversal must grant is derived under Budgets.
 
 Block latency
 ~~~~~~~~~~~~~
 
-The block latency B runs from the job handshake to the cycle in which ``res_valid`` is high, for a job that meets no contention (empty queue, credit held, a free tile and no waiting fill). It is B = L + T, where T is the top's own share (skid register, queue write and read, dispatch, bank read, rotation, three tile hops and the merge register). B is one fixed number, and its limit under Budgets leaves the top a share T of at most 20 cycles (both set at first synthesis).
+The block latency B runs from the job handshake to the cycle in which ``res_valid`` is high, for a job that meets no contention (empty queue, credit held, a free tile and no waiting fill). It is B = L + 11 = 81 cycles, one fixed number. The top's share of 11 cycles is 7 before the tile's cycle 0 and 4 after it. The table follows a job transferred in cycle 0 to the tile in column k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Step
+   * - 0
+     - Job transfer.
+   * - 1
+     - The skid register holds the job, and the three queue macros are written at the end of the cycle.
+   * - 2
+     - The high queue macro, which holds the lattice index, is read.
+   * - 3
+     - The macro's output holds the entry.
+   * - 4
+     - The head register holds the job, and the dispatcher decides. This is the earliest dispatch.
+   * - 5
+     - The load enters its ring slot and presents the first bank address.
+   * - 6
+     - The bank delivers the first row, and the barrel rotation puts it on the lane. The low and middle queue macros deliver the rest of the job word.
+   * - 7
+     - Job bus and lane registers. This is cycle 0 of a tile in column 0.
+   * - 7 + k
+     - Cycle 0 of the tile in column k.
+   * - 7 + k + L
+     - The tile's result is on its ``res_out``.
+   * - 10 + L
+     - The result is on the east column's ``res_out``, after 3 - k further hops.
+   * - 11 + L
+     - The merge register puts the result on ``res_valid``.
+
+A job dispatched in cycle d therefore has its result on ``res_valid`` in cycle d + L + 7. The top holds the tile latency as ``TILE_LATENCY``, which must equal the tile's L and sets only TILE_BUSY.
 
 
 Clocks, resets and test
@@ -216,14 +249,14 @@ Clocks, resets and test
 Clocks
 ~~~~~~
 
-``clk`` is the core clock of 909 ps. ``aclk`` is a divide-by-two of ``clk`` made inside the top, and ``s_axi_aclk`` is ``aclk`` forwarded to an output port. The AXI4-Lite slave runs on ``aclk`` and every AXI port is timed against ``s_axi_aclk``. The paths between ``clk`` and ``aclk`` need no synchronizer, because ``aclk`` is a divided copy of ``clk``. The event counters count in the ``clk`` domain and are read through these synchronous paths.
+``clk`` is the core clock of 909 ps. ``aclk`` is a divide-by-two of ``clk`` made inside the top, and ``s_axi_aclk`` is ``aclk`` forwarded to an output port. The AXI4-Lite slave runs on ``aclk`` and every AXI port is timed against ``s_axi_aclk``. The paths between ``clk`` and ``aclk`` need no synchronizer, because ``aclk`` is a divided copy of ``clk``. The event counters count in the ``clk`` domain and are read through these synchronous paths. The ``clk`` register that samples a read value changes only at the ``clk`` edges at which ``aclk`` falls, so the transfer into the ``aclk`` domain is the same in RTL and in a netlist.
 
 The divider is a plain flop that toggles while the signal ``divider_run`` is high. ``divider_run`` is ``rst_n`` sampled by two plain ``clk`` flops and follows the reset synchronously in both directions. When the core reset starts, ``aclk`` finishes its high phase and stops low. An asynchronous clear of the divider would instead cut an ``aclk`` pulse short and could corrupt an AXI transfer in progress. In ``test_mode`` the divider always runs.
 
 Resets
 ~~~~~~
 
-``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers have no reset.
+``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. The gates on ``job_ready``, ``fill_ready`` and ``res_valid`` take the synchronizer output itself, so these outputs fall as soon as ``rst_n`` falls. Datapath registers have no reset.
 
 The core reset stops ``aclk`` and leaves the AXI domain alone. The AXI port then freezes with its state intact and completes a transfer in progress after the core reset ends.
 
@@ -234,7 +267,7 @@ What each reset clears, and its minimum length, are in the interface document, s
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a scan flop except the divider, the two ``divider_run`` flops and the flops of the reset synchronizers. The synchronizers stay out of the chains so that chain data never acts as a reset during shift. The register banks that load rarely (lattice entries and job contexts) are clocked through ``sado_clock_gate``, an ICG cell with its test enable on ``scan_en``. Every other flop is a plain enable flop.
+Every flop is a scan flop except the divider, the two ``divider_run`` flops and the flops of the reset synchronizers. The synchronizers stay out of the chains so that chain data never acts as a reset during shift. Registers that load rarely are clocked through ``sado_clock_gate``, an ICG cell with its test enable on ``scan_en``. In the tile these are the lattice entries and the per-job banks (job contexts, tags, sample distances and brackets). In the top they are the four fill buffer slots and the eight lane data registers. Every other flop is a plain enable flop.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at 10 ns and ``aclk`` at 20 ns, and the tester holds both resets deasserted. Each level has its own chains and its own scan ports, four chains in a tile and eight at the top.
 
@@ -352,7 +385,7 @@ Budgets
 Credit loop
 ~~~~~~~~~~~
 
-A credit leaves the counter when a job is dispatched and comes back when traversal has taken the job's result and pulsed ``res_credit``. The loop is this round trip, from the dispatch through the tile, the result port and traversal's return path, to the cycle in which the returned credit can be used again. It is about 95 cycles. To keep the dispatcher from waiting, the credits in flight must cover the loop at the job rate, which needs a depth of at least ceil(loop x rate). At full rate this is ceil(95 x 8 / 16) = 48, and at the workload floor ceil(95 x 7 / 16) = 42. Both figures still hold for a loop of 96 cycles and must be recomputed if the loop grows beyond that. The workload run grants 64 credits.
+A credit leaves the counter when a job is dispatched and comes back when traversal has taken the job's result and pulsed ``res_credit``. The loop is this round trip, from the dispatch through the tile, the result port and traversal's return path, to the cycle in which the returned credit can be used again. It takes the L + 7 cycles from the dispatch to ``res_valid`` (section Block latency), r cycles from ``res_valid`` to traversal's ``res_credit`` pulse and two more until the credit can be used, so it is 79 + r cycles. To keep the dispatcher from waiting, the credits in flight must cover the loop at the job rate, which needs a depth of at least ceil(loop x rate). For a loop of up to 96 cycles, which allows r up to 17, this is ceil(96 x 8 / 16) = 48 at full rate and ceil(96 x 7 / 16) = 42 at the workload floor. A longer return path needs the depth recomputed in the same way. The workload run grants 64 credits.
 
 
 Relation to the parallel-prefix references

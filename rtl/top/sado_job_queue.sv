@@ -1,0 +1,163 @@
+// Job queue
+
+module sado_job_queue (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  input  logic         job_valid,
+  input  logic [175:0] job_data,
+  output logic         job_ready,
+
+  input  logic         dispatch,
+  output logic         head_valid,
+  output logic [7:0]   head_lattice,
+  output logic [7:0]   next_lattice,
+  output logic         head_load,
+  output logic [167:0] issue_data,
+  output logic [6:0]   level
+);
+
+  localparam int unsigned DEPTH = 64;
+
+  logic         skid_valid_q;
+  logic [175:0] skid_data_q;
+  logic [167:0] skid_word;
+  logic         accept;
+
+  logic [5:0]   write_pointer_q;
+  logic [5:0]   prefetch_pointer_q;
+  logic [6:0]   stored_q;
+  logic         read_valid_q;
+  logic [5:0]   read_pointer_q;
+  logic [63:0]  low_read_data;
+  logic [63:0]  middle_read_data;
+  // The high macro's top 16 bits are spare
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]  high_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic         head_valid_q;
+  logic [5:0]   head_pointer_q;
+  logic [47:0]  head_data_q;
+  logic         prefetch;
+
+  logic         late_read_q;
+  logic [5:0]   late_pointer_q;
+  logic [39:0]  upper_stage1_q;
+  logic [39:0]  upper_stage2_q;
+
+  logic [6:0]   level_q;
+  logic [6:0]   level_next;
+  logic         ready_q;
+
+  assign job_ready = ready_q;
+  assign accept = job_valid & ready_q;
+
+  // Capture every job transfer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid_q <= 1'b0;
+    end else begin
+      skid_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_data_q <= job_data;
+  end
+
+  // Drop the lattice index from the tile job word
+  assign skid_word = {skid_data_q[175:32], skid_data_q[23:0]};
+
+  // Count jobs accepted and not yet dispatched
+  assign level_next = level_q + {6'd0, accept} - {6'd0, dispatch};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      level_q <= 7'd0;
+      ready_q <= 1'b0;
+    end else begin
+      level_q <= level_next;
+      ready_q <= level_next < 7'(DEPTH);
+    end
+  end
+
+  assign level = level_q;
+
+  // Prefetch the entry after the head into the high macro's output
+  assign head_load = read_valid_q & (~head_valid_q | dispatch);
+  assign prefetch = (stored_q != 7'd0) & (~read_valid_q | head_load);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= 6'd0;
+      prefetch_pointer_q <= 6'd0;
+      stored_q <= 7'd0;
+      read_valid_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      late_read_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + {5'd0, skid_valid_q};
+      prefetch_pointer_q <= prefetch_pointer_q + {5'd0, prefetch};
+      stored_q <= stored_q + {6'd0, skid_valid_q} - {6'd0, prefetch};
+      read_valid_q <= prefetch | (read_valid_q & ~head_load);
+      head_valid_q <= head_load | (head_valid_q & ~dispatch);
+      late_read_q <= dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch) begin
+      read_pointer_q <= prefetch_pointer_q;
+    end
+    if (head_load) begin
+      head_pointer_q <= read_pointer_q;
+      head_data_q <= high_read_data[47:0];
+    end
+    late_pointer_q <= head_pointer_q;
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_lattice = head_data_q[47:40];
+  assign next_lattice = high_read_data[47:40];
+
+  // Store the job word across three macros
+  sado_regfile_64x64 u_queue_low (
+    .clk           (clk),
+    .write_enable  (skid_valid_q),
+    .write_address (write_pointer_q),
+    .write_data    (skid_word[63:0]),
+    .read_enable   (late_read_q),
+    .read_address  (late_pointer_q),
+    .read_data     (low_read_data)
+  );
+
+  sado_regfile_64x64 u_queue_middle (
+    .clk           (clk),
+    .write_enable  (skid_valid_q),
+    .write_address (write_pointer_q),
+    .write_data    (skid_word[127:64]),
+    .read_enable   (late_read_q),
+    .read_address  (late_pointer_q),
+    .read_data     (middle_read_data)
+  );
+
+  sado_regfile_64x64 u_queue_high (
+    .clk           (clk),
+    .write_enable  (skid_valid_q),
+    .write_address (write_pointer_q),
+    .write_data    ({16'd0, skid_data_q[31:24], skid_word[167:128]}),
+    .read_enable   (prefetch),
+    .read_address  (prefetch_pointer_q),
+    .read_data     (high_read_data)
+  );
+
+  // Delay the high part to meet the late read of the other two macros
+  always_ff @(posedge clk) begin
+    upper_stage1_q <= head_data_q[39:0];
+    upper_stage2_q <= upper_stage1_q;
+  end
+
+  assign issue_data = {upper_stage2_q, middle_read_data, low_read_data};
+
+endmodule
