@@ -136,7 +136,8 @@ class Result:
 
     @classmethod
     def unpack(cls, word):
-        return cls(word & 0xFFFFFF, (word >> 24) & 1, (word >> 25) & 0x1FFFF, (word >> 42) & 0x3F, (word >> 48) & 0xFFFF)
+        fields = (word & 0xFFFFFF, (word >> 24) & 1, (word >> 25) & 0x1FFFF, (word >> 42) & 0x3F, (word >> 48) & 0xFFFF)
+        return cls(*fields)
 
 
 @dataclass

@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sado_model import (FRACTION_BITS, ONE, Job, Trace, fill_beats, flat_lattice,  # noqa: E402
-                        lattice_from_function, pack_lattice, run_job)
+                        lattice_from_function, pack_lattice, run_job, unpack_lattice)
 
 COMMAND = "python3 tests/gen_cases.py"
 
@@ -398,28 +398,46 @@ def race_lattices():
     return flat_lattice(512), flat_lattice(1536)
 
 
-def race_ray():
+def race_rays():
+    """Sample the vertices (0, j) and (i, 1) at a height between the two lattices, so that a mix of them hits."""
+    return [(0, 0, ONE // 2, 0, ONE // 16, 0), (0, ONE // 8, ONE // 2, ONE // 16, 0, 0)]
+
+
+def race_probe():
+    """Descend through both lattices, crossing the old one late and the new one early."""
     return (ONE // 64, 0, ONE - 1, 0, ONE // 16, -(ONE // 16))
+
+
+def mixed_lattice(old, new, rows):
+    old_word = pack_lattice(old)
+    new_word = pack_lattice(new)
+    mask = sum(((1 << 64) - 1) << (64 * row) for row in rows)
+    return unpack_lattice((old_word & ~mask) | (new_word & mask))
 
 
 def top_fill_races(generator):
     scenario = TopScenario("top_fill_races", generator)
     old, new = race_lattices()
-    ray = race_ray()
-    assert run_job(old, Job(0, 0, *ray)).pack() != run_job(new, Job(0, 0, *ray)).pack()
+    rays = race_rays()
+    probe = race_probe()
+    assert not any(run_job(codes, Job(0, 0, *ray)).hit for codes in (old, new) for ray in rays)
+    for row in range(8):
+        assert any(run_job(mixed_lattice(old, new, [row]), Job(0, 0, *ray)).hit for ray in rays)
+    assert run_job(old, Job(0, 0, *probe)).pack() != run_job(new, Job(0, 0, *probe)).pack()
     for trial in range(RACE_TRIALS):
         scenario.start_phase(trial)
         slot = 32 + trial
 
-        # Load the old lattice and queue a job on it
+        # Load the old lattice and queue two jobs on it
         scenario.fill(slot, old)
-        scenario.job(slot, ray)
+        for ray in rays:
+            scenario.job(slot, ray)
 
-        # Refill while the job's load runs; the load must see the old lattice whole
-        scenario.fill(slot, new, gap=trial, jobs_needed=1, flags=FILL_FLAG_AFTER_DISPATCH, race=True)
+        # Refill while both loads run; each load must see one lattice whole
+        scenario.fill(slot, new, gap=trial, jobs_needed=len(rays), flags=FILL_FLAG_AFTER_DISPATCH, race=True)
 
         # Send a job in the cycle after the last beat; it must see the new lattice
-        scenario.job(slot, ray, fills_needed=scenario.phase_beats, image=new)
+        scenario.job(slot, probe, fills_needed=scenario.phase_beats, image=new)
 
     # Mix loads of other lattices with fills
     scenario.start_phase(RACE_TRIALS)
