@@ -1,7 +1,10 @@
 // Intersection tile
 
 module sado_tile #(
+  // Only one sample evaluator is built
+  // verilator lint_off UNUSEDPARAM
   parameter int EVALUATORS = 1
+  // verilator lint_on UNUSEDPARAM
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -148,7 +151,7 @@ module sado_tile #(
   end
 
   // Keep start and step in two slots
-  // The last read is in cycle 32 and the job after next writes its slot in cycle 33 at the earliest.
+  // The last read is in cycle 33, and the job after next loads its slot at the end of cycle 33 at the earliest.
   logic [1:0][5:0][23:0] job_context;
 
   sado_register_bank #(
