@@ -1,0 +1,53 @@
+# Top constraints, scan shift mode
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# AXI clock and its forwarded copy
+# Define aclk on the divider flop's output, the only fixed name on the aclk path.
+# A clock on a flop's own output can stop the tree builder: a named buffer after the flop would be safer.
+set aclk_root [get_pins {s_axi_aclk$_DFF_P_/QN}]
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 $aclk_root
+
+# Invert the forwarded clock, since the port and the AXI registers both see the flop through one inverter
+create_generated_clock -name s_axi_aclk -source $aclk_root -divide_by 1 -invert [get_ports s_axi_aclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAM macros by 10%, since their only Liberty view is the typical one
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# Hold the scan enable and the test mode high, since every chain shifts and the synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Core ports from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n job_valid job_data* fill_valid fill_data* fill_addr* res_credit test_mode scan_en scan_in*}]
+set core_outputs [get_ports {job_ready fill_ready res_valid res_data* scan_out*}]
+set_input_delay {*}$outside -max 4000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# AXI4-Lite ports from the forwarded clock
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_input_delay -clock s_axi_aclk -max 4000 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 0 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 4000 $axi_outputs
+set_output_delay -clock s_axi_aclk -min 0 $axi_outputs

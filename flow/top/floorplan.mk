@@ -1,0 +1,35 @@
+# Top floorplan settings
+
+# Size the die from the tile and the channels, 2:1 with the long side east-west
+# Height: two tile rows of 130.68 um and a central channel of 14.04 um, plus 1.08 um margins.
+# Width: a hub of 54.216 um, four tile columns, three plain channels of 6.048 um and an east strip of 14.04 um.
+export DIE_AREA = 0 0 555.12 277.56
+export CORE_AREA = 1.08 1.08 554.04 276.48
+export HUB_WIDTH = 54.216
+export PLAIN_CHANNEL = 6.048
+export BANK_GAP = 1.08
+
+# Keep cell rows 3.024 um clear of every macro
+# That empties the plain channels, which carry only wires between neighbouring tiles.
+export MACRO_ROWS_HALO_X = 3.024
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_KEEP_OUT = 2.0
+
+# Hooks of the floorplan stage
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
+
+# Put scan_en on every scan flop
+# The divider and the two synchronizers clocked by their own reset pins stay plain, as the plan requires.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_EXCLUDE = s_axi_aclk$$_DFF_P_ u_divider_run_sync.* u_axi_reset_sync.* u_core_reset_sync.*
+
+# Place pins on M4 and M6 at the west and east edges, M5 and M7 at the south edge
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Route signals on M2 to M7, leaving M8 and M9 to the power grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
