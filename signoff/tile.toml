@@ -7,6 +7,23 @@ synth = "build/tile/1_2_yosys.v"
 odb = "build/tile/6_final.odb"
 gds = "build/tile/6_final.gds"
 
+# Port budgets of the tile, from the top's register-to-register paths through the neighbouring tiles
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
