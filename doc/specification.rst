@@ -151,7 +151,7 @@ Lattice and context entries
 
 The lattice register file has six read ports. Ports 0 to 2 serve the march evaluator and ports 3 to 5 serve the resample unit. Job n of a tile uses lattice entry n mod N. Job n + N overwrites that entry from its own cycle 0, which comes at least 16N cycles after job n's cycle 0. The entry is therefore safe when job n's last read, in cycle Y, satisfies Y < 16N, which gives N = ceil((Y + 1) / 16). The last read is the vertex read of secant step 1 in cycle 47, so the file holds three entries.
 
-Every field of the job context follows the same rule with its own last use, or is carried down the pipeline from its last entry read. A field that is written in cycle 1 rather than cycle 0 gains one cycle. The start and step are written in cycle 1 and last read in cycle 32, and job n + 2 writes them in cycle 33 at the earliest, so they take two entries. The tag, written in cycle 1 and last used by the result stage in cycle 69, takes five entries. Values that bypass stages in this way are delay-matched (see Relation to the parallel-prefix references).
+Every field of the job context follows the same rule with its own last use, or is carried down the pipeline from its last entry read. A field that is written in cycle 1 rather than cycle 0 gains one cycle. The start and step are written in cycle 1 and last read in cycle 33. Job n + 2 writes them in cycle 33 at the earliest, and the write takes effect at the end of that cycle, so they take two entries. The tag, written in cycle 1 and last used by the result stage in cycle 69, takes five entries. Values that bypass stages in this way are delay-matched (see Relation to the parallel-prefix references).
 
 Evaluators
 ~~~~~~~~~~

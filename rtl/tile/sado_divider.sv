@@ -11,6 +11,10 @@ module sado_divider #(
   input  logic signed [24:0]    in_f1,
   input  logic [SIDE_WIDTH-1:0] in_side,
 
+  // Side of the request one cycle before the quotient
+  output logic                  early_valid,
+  output logic [SIDE_WIDTH-1:0] early_side,
+
   // Quotient floor(|f0| * 2^20 / (|f0| + |f1|)), eleven cycles later
   output logic                  out_valid,
   output logic [20:0]           out_quotient,
@@ -35,23 +39,29 @@ module sado_divider #(
   end
 
   // Add the magnitudes
-  // The signs differ, so |f0| + |f1| is the difference of the two, taken in the right order.
+  // The signs differ, so |f0| + |f1| is the difference of the two, taken in the right order. Both orders
+  // are formed at once and the sign of f0 picks one.
   logic               negative;
   logic signed [24:0] magnitude;
-  logic signed [24:0] minuend;
-  logic signed [24:0] subtrahend;
+  logic [24:0]        divisor_positive;
+  logic [24:0]        divisor_negative;
+  logic [26:0]        triple_positive;
+  logic [26:0]        triple_negative;
   logic [24:0]        divisor;
   logic [26:0]        triple;
   logic               exact;
 
-  assign negative   = in_f0[24];
-  assign magnitude  = negative ? -in_f0 : in_f0;
-  assign minuend    = negative ? in_f1 : in_f0;
-  assign subtrahend = negative ? in_f0 : in_f1;
-  assign divisor    = minuend - subtrahend;
+  assign negative         = in_f0[24];
+  assign magnitude        = negative ? -in_f0 : in_f0;
+  assign divisor_positive = in_f0 - in_f1;
+  assign divisor_negative = in_f1 - in_f0;
 
   // Form three times the divisor from the same operands, in parallel
-  assign triple = 27'(minuend) + (27'(minuend) <<< 1) - 27'(subtrahend) - (27'(subtrahend) <<< 1);
+  assign triple_positive = 27'(in_f0) + (27'(in_f0) <<< 1) - 27'(in_f1) - (27'(in_f1) <<< 1);
+  assign triple_negative = 27'(in_f1) + (27'(in_f1) <<< 1) - 27'(in_f0) - (27'(in_f0) <<< 1);
+
+  assign divisor = negative ? divisor_negative : divisor_positive;
+  assign triple  = negative ? triple_negative : triple_positive;
 
   // Set the integer bit when f1 is zero, which leaves no remainder
   assign exact = in_f1 == '0;
@@ -145,6 +155,8 @@ module sado_divider #(
     end
   end
 
+  assign early_valid  = stage_valid[STAGES - 1];
+  assign early_side   = stage_side[STAGES - 1];
   assign out_valid    = stage_valid[STAGES];
   assign out_quotient = stage_quotient[STAGES];
   assign out_side     = stage_side[STAGES];

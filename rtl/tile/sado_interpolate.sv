@@ -28,6 +28,14 @@ module sado_interpolate #(
   output logic [SIDE_WIDTH-1:0]   out_side
 );
 
+  // Reduce three addends to a sum and a carry word
+  function automatic logic [1:0][32:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [1:0][32:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
   logic [8:0] x_near;
   logic [8:0] x_far;
   logic [8:0] y_near;
@@ -77,14 +85,13 @@ module sado_interpolate #(
     end
   end
 
-  // Subtract d0
+  // Subtract d0 from the other two vertices and from the height
   logic                     difference_valid;
   logic signed [11:0]       difference_a;
   logic signed [11:0]       difference_b;
-  logic [10:0]              difference_d0;
+  logic signed [24:0]       difference_base;
   logic [16:0]              difference_alpha;
   logic [16:0]              difference_beta;
-  logic [23:0]              difference_h;
   logic [SIDE_WIDTH-1:0]    difference_side;
 
   always_ff @(posedge clk) begin
@@ -99,10 +106,9 @@ module sado_interpolate #(
     if (read_valid) begin
       difference_a     <= $signed({1'b0, read_d_a}) - $signed({1'b0, read_d0});
       difference_b     <= $signed({1'b0, read_d_b}) - $signed({1'b0, read_d0});
-      difference_d0    <= read_d0;
+      difference_base  <= 25'(signed'(read_h)) - $signed({5'd0, read_d0, 9'd0});
       difference_alpha <= read_alpha;
       difference_beta  <= read_beta;
-      difference_h     <= read_h;
       difference_side  <= read_side;
     end
   end
@@ -111,8 +117,7 @@ module sado_interpolate #(
   logic                     product_valid;
   logic [2:0][21:0]         product_a;
   logic [2:0][21:0]         product_b;
-  logic [10:0]              product_d0;
-  logic [23:0]              product_h;
+  logic signed [24:0]       product_base;
   logic [SIDE_WIDTH-1:0]    product_side;
 
   always_ff @(posedge clk) begin
@@ -131,26 +136,43 @@ module sado_interpolate #(
       product_b[0]   <= 22'($signed({1'b0, difference_beta}) * $signed({1'b0, difference_b[3:0]}));
       product_b[1]   <= 22'($signed({1'b0, difference_beta}) * $signed({1'b0, difference_b[7:4]}));
       product_b[2]   <= 22'($signed({1'b0, difference_beta}) * $signed(difference_b[11:8]));
-      product_d0     <= difference_d0;
-      product_h      <= difference_h;
+      product_base   <= difference_base;
       product_side   <= difference_side;
     end
   end
 
-  // Sum the products
+  // Sum the products in carry-save form and resolve the eight bits below the point
+  // The terms are sign-extended to 33 bits, so the upper 25 bits of the two words add up to floor(S / 2^8).
   logic                     sum_valid;
-  logic signed [29:0]       sum_weighted;
-  logic [10:0]              sum_d0;
-  logic [23:0]              sum_h;
+  logic [24:0]              sum_high;
+  logic [24:0]              sum_carry_high;
+  logic                     sum_carry_in;
+  logic                     sum_half;
+  logic                     sum_sticky;
+  logic signed [24:0]       sum_base;
   logic [SIDE_WIDTH-1:0]    sum_side;
 
-  logic [2:0][29:0]         term_a;
-  logic [2:0][29:0]         term_b;
+  logic [2:0][32:0]         term_a;
+  logic [2:0][32:0]         term_b;
+  logic [1:0][32:0]         first;
+  logic [1:0][32:0]         second;
+  logic [1:0][32:0]         third;
+  logic [1:0][32:0]         fourth;
+  logic [8:0]               low;
 
   for (genvar slice = 0; slice < 3; slice++) begin : gen_term
-    assign term_a[slice] = 30'($signed(product_a[slice])) << (4 * slice);
-    assign term_b[slice] = 30'($signed(product_b[slice])) << (4 * slice);
+    assign term_a[slice] = 33'($signed(product_a[slice])) << (4 * slice);
+    assign term_b[slice] = 33'($signed(product_b[slice])) << (4 * slice);
   end
+
+  // Compress six terms to two in three levels
+  assign first  = compress(term_a[0], term_a[1], term_a[2]);
+  assign second = compress(term_b[0], term_b[1], term_b[2]);
+  assign third  = compress(first[0], first[1], second[0]);
+  assign fourth = compress(third[0], third[1], second[1]);
+
+  // Add the low bytes for the carry into bit 8 and the rounding bits
+  assign low = 9'(fourth[0][7:0]) + 9'(fourth[1][7:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,22 +184,26 @@ module sado_interpolate #(
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_weighted <= term_a[0] + term_a[1] + term_a[2] + term_b[0] + term_b[1] + term_b[2];
-      sum_d0       <= product_d0;
-      sum_h        <= product_h;
-      sum_side     <= product_side;
+      sum_high       <= fourth[0][32:8];
+      sum_carry_high <= fourth[1][32:8];
+      sum_carry_in   <= low[8];
+      sum_half       <= low[7];
+      sum_sticky     <= |low[6:0];
+      sum_base       <= product_base;
+      sum_side       <= product_side;
     end
   end
 
   // Compare, f = h - d0 * 2^9 - rne(S, 8)
-  logic signed [21:0] weighted_floor;
+  logic               odd;
   logic               round_up;
   logic signed [24:0] distance;
 
-  assign weighted_floor = sum_weighted[29:8];
-  assign round_up       = sum_weighted[7] & ((|sum_weighted[6:0]) | sum_weighted[8]);
-  assign distance       = 25'(signed'(sum_h)) - $signed({5'd0, sum_d0, 9'd0}) - 25'(weighted_floor)
-                          - $signed({24'd0, round_up});
+  // Take the parity of floor(S / 2^8) from bit 0 of the two words and the carry
+  assign odd      = sum_high[0] ^ sum_carry_high[0] ^ sum_carry_in;
+  assign round_up = sum_half & (sum_sticky | odd);
+  assign distance = sum_base - $signed(sum_high) - $signed(sum_carry_high) - $signed({24'd0, sum_carry_in})
+                    - $signed({24'd0, round_up});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,8 +23,9 @@ module sado_march #(
 );
 
   logic [5:0][23:0] job;
+  logic [2:0][23:0] step;
 
-  assign job = job_context[load ? load_slot : out_slot];
+  assign job = job_context[load_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,17 +41,19 @@ module sado_march #(
   end
 
   // Accumulate the step
+  // The step is copied at the load, which keeps the context select out of the adders.
   always_ff @(posedge clk) begin
     if (load) begin
       out_u     <= job[0];
       out_v     <= job[1];
       out_h     <= job[2];
+      step      <= job[5:3];
       out_slot  <= load_slot;
       out_entry <= load_entry;
     end else if (out_valid) begin
-      out_u <= out_u + job[3];
-      out_v <= out_v + job[4];
-      out_h <= out_h + job[5];
+      out_u <= out_u + step[0];
+      out_v <= out_v + step[1];
+      out_h <= out_h + step[2];
     end
   end
 

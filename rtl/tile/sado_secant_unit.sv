@@ -38,6 +38,7 @@ module sado_secant_unit #(
   localparam int COORDINATES = 4;
   localparam int T_INDEX     = 3;
   localparam int SLICES      = 5;
+  localparam int SLICE_BITS  = 4;
   localparam logic [20:0] ONE = 21'h10_0000;
 
   typedef struct packed {
@@ -58,6 +59,25 @@ module sado_secant_unit #(
     logic signed [24:0] f0;
     logic signed [24:0] f1;
   } bracket_t;
+
+  // Reduce three addends to a sum and a carry word
+  function automatic logic [1:0][43:0] compress(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+    logic [1:0][43:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Pick 0, 1, 2 or 3 times a delta for one radix-4 digit
+  function automatic logic signed [25:0] multiple(input logic [1:0] digit, input logic signed [23:0] delta,
+                                                  input logic signed [25:0] triple);
+    case (digit)
+      2'd0:    return '0;
+      2'd1:    return 26'(delta);
+      2'd2:    return 26'(delta) <<< 1;
+      default: return triple;
+    endcase
+  endfunction
 
   // Register requests from the pick (step 1) or the narrowing (step 2)
   // Step 2 enters 22 cycles after step 1, through one difference, ten divider, three position, two locate,
@@ -133,16 +153,25 @@ module sado_secant_unit #(
     assign brackets[slot] = {spans[slot], ends[slot]};
   end
 
-  // Form the span one cycle after the request, which gives the multiply its own cycle
-  logic       span_valid;
-  logic       span_slot;
-  logic [3:0] span_index;
+  // Form the span in the two cycles after the request
+  // The second cycle reads the job context in cycle 33, still before job n + 2 can load the slot.
+  logic                         span_valid;
+  logic                         span_slot;
+  logic [3:0]                   span_index;
+  logic                         offset_valid;
+  logic                         offset_slot;
+  logic [3:0]                   offset_index;
+  logic [COORDINATES-2:0][23:0] offset;
+  logic [5:0][23:0]             span_job;
+  logic [5:0][23:0]             offset_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      span_valid <= 1'b0;
+      span_valid   <= 1'b0;
+      offset_valid <= 1'b0;
     end else begin
-      span_valid <= request_valid && !request_side.second;
+      span_valid   <= request_valid && !request_side.second;
+      offset_valid <= span_valid;
     end
   end
 
@@ -153,19 +182,31 @@ module sado_secant_unit #(
     end
   end
 
+  // Scale the step by s - 1
+  assign span_job = job_context[span_slot];
+
+  always_ff @(posedge clk) begin
+    if (span_valid) begin
+      offset_slot  <= span_slot;
+      offset_index <= span_index;
+      for (int coordinate = 0; coordinate < COORDINATES - 1; coordinate++) begin
+        offset[coordinate] <= 24'(span_index) * span_job[3 + coordinate];
+      end
+    end
+  end
+
   // Place end 0 at start + (s - 1) * step, with the step as the delta
-  logic [5:0][23:0]             job;
   logic [COORDINATES-2:0][23:0] start_origin;
   span_t                        span_write;
 
-  assign job = job_context[span_slot];
+  assign offset_job = job_context[offset_slot];
 
   for (genvar coordinate = 0; coordinate < COORDINATES - 1; coordinate++) begin : gen_start
-    assign start_origin[coordinate] = job[coordinate] + 24'(span_index) * job[3 + coordinate];
+    assign start_origin[coordinate] = offset_job[coordinate] + offset[coordinate];
   end
 
-  assign span_write.origin  = {{span_index, 20'd0}, start_origin};
-  assign span_write.delta   = job[5:3];
+  assign span_write.origin  = {{offset_index, 20'd0}, start_origin};
+  assign span_write.delta   = offset_job[5:3];
   assign span_write.delta_t = ONE;
 
   sado_register_bank #(
@@ -174,12 +215,16 @@ module sado_secant_unit #(
   ) u_spans (
     .clk          (clk),
     .scan_en      (scan_en),
-    .write_enable ({span_valid && span_slot, span_valid && !span_slot}),
+    .write_enable ({offset_valid && offset_slot, offset_valid && !offset_slot}),
     .write_data   (span_write),
     .entries      (spans)
   );
 
   // Divide
+  logic          early_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  request_side_t early_side;
+  // verilator lint_on UNUSEDSIGNAL
   logic          divide_valid;
   logic [20:0]   divide_quotient;
   request_side_t divide_side;
@@ -193,30 +238,45 @@ module sado_secant_unit #(
     .in_f0        (request_f0),
     .in_f1        (request_f1),
     .in_side      (request_side),
+    .early_valid  (early_valid),
+    .early_side   (early_side),
     .out_valid    (divide_valid),
     .out_quotient (divide_quotient),
     .out_side     (divide_side)
   );
 
-  // Take the job's bracket for step 1 and the narrowed one for step 2
+  // Take the job's bracket for step 1 and the narrowed one for step 2, one cycle ahead of the quotient
   span_t                        narrowed;
   logic [COORDINATES-2:0][23:0] bracket_delta;
   logic [20:0]                  bracket_delta_t;
+  logic [COORDINATES-1:0][23:0] selected_delta;
   logic [COORDINATES-1:0][23:0] multiply_delta;
+  logic [COORDINATES-1:0][25:0] multiply_triple;
 
-  assign bracket_delta   = brackets[divide_side.slot].span.delta;
-  assign bracket_delta_t = brackets[divide_side.slot].span.delta_t;
+  assign bracket_delta   = brackets[early_side.slot].span.delta;
+  assign bracket_delta_t = brackets[early_side.slot].span.delta_t;
 
   for (genvar coordinate = 0; coordinate < COORDINATES - 1; coordinate++) begin : gen_delta
-    assign multiply_delta[coordinate] = divide_side.second ? narrowed.delta[coordinate] : bracket_delta[coordinate];
+    assign selected_delta[coordinate] = early_side.second ? narrowed.delta[coordinate] : bracket_delta[coordinate];
   end
 
-  assign multiply_delta[T_INDEX] = 24'(divide_side.second ? narrowed.delta_t : bracket_delta_t);
+  assign selected_delta[T_INDEX] = 24'(early_side.second ? narrowed.delta_t : bracket_delta_t);
 
-  // Multiply each delta by q in slices of four bits, the last with the integer bit
+  // Form three times each delta for the radix-4 digits
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+        multiply_delta[coordinate]  <= selected_delta[coordinate];
+        multiply_triple[coordinate] <= 26'(signed'(selected_delta[coordinate])) * 26'sd3;
+      end
+    end
+  end
+
+  // Multiply each delta by the fraction bits of q in slices of two radix-4 digits, and keep the delta for the
+  // integer bit
   logic                                        multiply_valid;
   request_side_t                               multiply_side;
-  logic [COORDINATES-1:0][SLICES-1:0][43:0]    multiply_term;
+  logic [COORDINATES-1:0][SLICES:0][43:0]      multiply_term;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,26 +293,43 @@ module sado_secant_unit #(
   end
 
   for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : gen_multiply
-    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
-      localparam int LOW   = 4 * slice;
-      localparam int WIDTH = (slice == SLICES - 1) ? 5 : 4;
+    logic signed [23:0] whole;
 
-      logic signed [WIDTH+23:0] partial;
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      localparam int LOW = SLICE_BITS * slice;
+
+      logic signed [25:0]            low_multiple;
+      logic signed [25:0]            high_multiple;
+      logic signed [SLICE_BITS+23:0] partial;
+
+      assign low_multiple  = multiple(divide_quotient[LOW +: 2], multiply_delta[coordinate], multiply_triple[coordinate]);
+      assign high_multiple = multiple(divide_quotient[LOW + 2 +: 2], multiply_delta[coordinate],
+                                      multiply_triple[coordinate]);
 
       always_ff @(posedge clk) begin
         if (divide_valid) begin
-          partial <= $signed({1'b0, divide_quotient[LOW +: WIDTH]}) * $signed(multiply_delta[coordinate]);
+          partial <= 28'(low_multiple) + (28'(high_multiple) <<< 2);
         end
       end
 
       assign multiply_term[coordinate][slice] = 44'(partial) << LOW;
     end
+
+    always_ff @(posedge clk) begin
+      if (divide_valid) begin
+        whole <= divide_quotient[20] ? multiply_delta[coordinate] : '0;
+      end
+    end
+
+    assign multiply_term[coordinate][SLICES] = 44'(whole) << 20;
   end
 
-  // Sum the slices and keep the bits for rounding at bit 20
+  // Sum the slices in carry-save form and resolve the twenty bits below the point
   logic                          sum_valid;
   request_side_t                 sum_side;
-  logic [COORDINATES-1:0][23:0]  sum_quotient;
+  logic [COORDINATES-1:0][23:0]  sum_high;
+  logic [COORDINATES-1:0][23:0]  sum_carry_high;
+  logic [COORDINATES-1:0]        sum_carry_in;
   logic [COORDINATES-1:0]        sum_half;
   logic [COORDINATES-1:0]        sum_sticky;
 
@@ -271,16 +348,31 @@ module sado_secant_unit #(
   end
 
   for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : gen_sum
-    logic [43:0] product;
+    logic [SLICES:0][43:0]   term;
+    logic [1:0][43:0]        first;
+    logic [1:0][43:0]        second;
+    logic [1:0][43:0]        third;
+    logic [1:0][43:0]        fourth;
+    logic [20:0]             low;
 
-    assign product = multiply_term[coordinate][0] + multiply_term[coordinate][1] + multiply_term[coordinate][2]
-                     + multiply_term[coordinate][3] + multiply_term[coordinate][4];
+    assign term = multiply_term[coordinate];
+
+    // Compress six terms to two in three levels
+    assign first  = compress(term[0], term[1], term[2]);
+    assign second = compress(term[3], term[4], term[5]);
+    assign third  = compress(first[0], first[1], second[0]);
+    assign fourth = compress(third[0], third[1], second[1]);
+
+    // Add the low halves for the carry into bit 20 and the rounding bits
+    assign low = 21'(fourth[0][19:0]) + 21'(fourth[1][19:0]);
 
     always_ff @(posedge clk) begin
       if (multiply_valid) begin
-        sum_quotient[coordinate] <= product[43:20];
-        sum_half[coordinate]     <= product[19];
-        sum_sticky[coordinate]   <= |product[18:0];
+        sum_high[coordinate]       <= fourth[0][43:20];
+        sum_carry_high[coordinate] <= fourth[1][43:20];
+        sum_carry_in[coordinate]   <= low[20];
+        sum_half[coordinate]       <= low[19];
+        sum_sticky[coordinate]     <= |low[18:0];
       end
     end
   end
@@ -308,30 +400,52 @@ module sado_secant_unit #(
   end
 
   for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : gen_position
+    logic odd;
     logic round_up;
 
-    assign round_up = sum_half[coordinate] & (sum_sticky[coordinate] | sum_quotient[coordinate][0]);
+    // Take the parity of the truncated quotient from bit 0 of the two halves and the carry
+    assign odd      = sum_high[coordinate][0] ^ sum_carry_high[coordinate][0] ^ sum_carry_in[coordinate];
+    assign round_up = sum_half[coordinate] & (sum_sticky[coordinate] | odd);
 
     always_ff @(posedge clk) begin
       if (sum_valid) begin
-        position[coordinate] <= position_origin[coordinate] + sum_quotient[coordinate] + 24'(round_up);
+        position[coordinate] <= position_origin[coordinate] + sum_high[coordinate] + sum_carry_high[coordinate]
+                                + 24'(sum_carry_in[coordinate]) + 24'(round_up);
       end
     end
   end
 
-  // Keep the step 1 point for the narrowing
-  // It is written in cycle 44 and read in cycle 52, so the next job cannot overwrite it first.
-  logic [COORDINATES-1:0][23:0] first_point;
+  // Keep the step 1 point and its offset from end 0 for the narrowing
+  // The offset is formed here in cycle 45, so the narrowing needs only one subtraction for the far delta.
+  // Both are read in cycle 52, and the next job writes them in cycle 61 at the earliest.
+  typedef struct packed {
+    logic [COORDINATES-1:0][23:0] point;
+    logic [COORDINATES-2:0][23:0] delta;
+    logic [20:0]                  delta_t;
+  } first_t;
+
+  first_t                       first;
+  first_t                       first_write;
+  logic [COORDINATES-1:0][23:0] first_origin;
+
+  assign first_origin = spans[position_side.slot].origin;
+
+  for (genvar coordinate = 0; coordinate < COORDINATES - 1; coordinate++) begin : gen_first
+    assign first_write.delta[coordinate] = position[coordinate] - first_origin[coordinate];
+  end
+
+  assign first_write.delta_t = 21'(position[T_INDEX] - first_origin[T_INDEX]);
+  assign first_write.point   = position;
 
   sado_register_bank #(
-    .WIDTH   (COORDINATES * 24),
+    .WIDTH   ($bits(first_t)),
     .ENTRIES (1)
-  ) u_first_point (
+  ) u_first (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (position_valid && !position_side.second),
-    .write_data   (position),
-    .entries      (first_point)
+    .write_data   (first_write),
+    .entries      (first)
   );
 
   // Clamp and locate the new point
@@ -405,41 +519,31 @@ module sado_secant_unit #(
   );
 
   // Narrow the bracket
-  // The new point replaces the end whose sign it shares.
+  // The new point replaces the end whose sign it shares. Replacing end 0 makes the point the origin with the
+  // far delta, and replacing end 1 keeps the origin with the near delta.
   bracket_t narrow_bracket;
   logic     replace_near;
+  span_t    near_span;
+  span_t    far_span;
   span_t    narrow_span;
 
   assign narrow_valid   = compare_valid;
   assign narrow_bracket = brackets[compare_side.slot];
   assign replace_near   = compare_f[24] == narrow_bracket.f0[24];
 
-  logic [COORDINATES-2:0][23:0] narrow_origin;
-  logic [COORDINATES-2:0][23:0] narrow_delta;
-
   for (genvar coordinate = 0; coordinate < COORDINATES - 1; coordinate++) begin : gen_narrow
-    logic [23:0] origin;
-    logic [23:0] far_delta;
-    logic [23:0] near_delta;
-
-    assign origin     = narrow_bracket.span.origin[coordinate];
-    assign far_delta  = origin + narrow_bracket.span.delta[coordinate] - first_point[coordinate];
-    assign near_delta = first_point[coordinate] - origin;
-
-    assign narrow_origin[coordinate] = replace_near ? first_point[coordinate] : origin;
-    assign narrow_delta[coordinate]  = replace_near ? far_delta : near_delta;
+    assign far_span.delta[coordinate] = narrow_bracket.span.delta[coordinate] - first.delta[coordinate];
   end
 
   // Narrow t, whose deltas lie in [0, ONE]
-  logic [20:0] t_far_delta;
-  logic [20:0] t_near_delta;
+  assign far_span.delta_t = narrow_bracket.span.delta_t - first.delta_t;
+  assign far_span.origin  = first.point;
 
-  assign t_far_delta  = 21'(narrow_bracket.span.origin[T_INDEX] + 24'(narrow_bracket.span.delta_t) - first_point[T_INDEX]);
-  assign t_near_delta = 21'(first_point[T_INDEX] - narrow_bracket.span.origin[T_INDEX]);
+  assign near_span.origin  = narrow_bracket.span.origin;
+  assign near_span.delta   = first.delta;
+  assign near_span.delta_t = first.delta_t;
 
-  assign narrow_span.origin  = {replace_near ? first_point[T_INDEX] : narrow_bracket.span.origin[T_INDEX], narrow_origin};
-  assign narrow_span.delta   = narrow_delta;
-  assign narrow_span.delta_t = replace_near ? t_far_delta : t_near_delta;
+  assign narrow_span = replace_near ? far_span : near_span;
 
   // Send the narrowed bracket back as step 2
   assign narrow_side.second = 1'b1;
