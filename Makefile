@@ -13,6 +13,8 @@ RTL_TOP ?= $(PROJECT_ROOT)/rtl/top
 # Keep DFFHQx4 out of synthesis, so that every flop maps to a DFFHQN flop with a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
@@ -132,3 +134,12 @@ help:
 .PHONY: test
 test:
 	python3 -m pytest -q model
+
+# Placement pictures
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD_ROOT)/pictures runs/pictures
+	PICTURE_ODB=$(BUILD_ROOT)/tile/3_place.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/tile.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/tile.def --png runs/pictures/tile_place.png --width 420
+	PICTURE_ODB=$(BUILD_ROOT)/top/3_place.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/sado_tile.lef --png runs/pictures/top_place.png --width 800

@@ -2,7 +2,7 @@
 Sado-RTI design review
 ======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below comes with the case that fails. Cases A to C came up later, changed the architecture and were reviewed in the same way. Bench runs are ``+test=NAME`` runs of ``tb/sado_top_tb.sv`` unless the tile bench ``tb/sado_tile_tb.sv`` is named.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below comes with the case that fails. Cases A to C were found later by reading the plan against the requirements, and each changed the architecture. Bench runs are ``+test=NAME`` runs of ``tb/sado_top_tb.sv`` unless the tile bench ``tb/sado_tile_tb.sv`` is named.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With secant steps of 16 cycles, step 2 of one job enters the resample unit in the same cycle as step 1 of the next job for some arrival gap.
      - high
      - The plan shortened each step to 15 cycles. Case C replaced this with 22-cycle steps and a dispatcher rule.
-     - Tile bench ``full_rate`` and ``random_gaps``, top ``random_gaps``, and the tile's assertion of one request a cycle on the resample unit.
+     - Tile bench ``full_rate`` and ``gaps``, top ``gaps``, and the assertion ``single_request`` in the secant unit.
    * - R2
      - With four context entries, job n leaves with the tag of job n + 4, which overwrites its entry before the result stage.
      - high
@@ -27,12 +27,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The top's utilization gave about 14% by one definition and about 77% by the sign-off command's, in a 440 x 220 um outline.
      - high
      - Utilization counts every standard cell of the block and the SRAMs over the top's core, which gives about 405 x 203 um.
-     - ``make floorplan_check`` on the placed top.
+     - The floorplan check of ``make check-top`` on the placed top.
    * - R4
      - A fill row of a lattice is written into a bank while a lane loads that lattice, so the tile gets rows from two versions. A fill can also overtake a queued job.
      - high
      - A fill row waits while any running load reads its lattice. A job sees its lattice as of its dispatch, and the interface sets the fill and refill rules.
-     - ``fill_race`` and ``workload``.
+     - ``fill_races`` and ``workload``.
    * - R5
      - Credit pulses sent while the core reset still holds the counter are lost, and a depth under 48 cannot sustain full rate.
      - high
@@ -42,17 +42,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The core reset stops ``aclk`` before the AXI slave is reset, so a write accepted before the reset never gets its response. The AXI outputs are unknown after power-up until ``aclk`` runs.
      - high
      - The core reset leaves the AXI domain alone, which freezes and resumes. ``s_axi_aresetn`` forces the slave's ready and valid outputs low directly.
-     - ``core_reset``, ``axi_reset``, ``reset_min`` and ``make four_state``.
+     - ``core_reset``, ``axi_reset`` and ``reset_minimum``. The four-state simulation is not written yet.
    * - R7
      - In shift mode chain data on the core reset synchronizer clears the divider, so the ``aclk`` chains get fewer clocks than the tester counts.
      - high
      - The synchronizers are out of the chains and pass the reset pin in ``test_mode``. The divider runs in ``test_mode``.
-     - ``make scan_shift``, with long runs of zeros.
+     - Not covered yet. The scan shift simulation, with long runs of zeros, comes with the chain stitching.
    * - R8
      - Two evaluators need more read ports, collide in the resample unit and leave fills too few bank cycles.
      - medium
      - One evaluator is built. Two would also need a second resample unit with the 22-cycle steps.
-     - ``make synth`` cell count.
+     - The cell count of the first synthesis, in the trial netlist run record.
    * - R9
      - A bracket whose far end has f = 0 gives q = 1, which a fraction-only quotient wraps to 0.
      - medium
@@ -62,12 +62,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With 600 ps of insertion at the result registers, the output budget seemed not to cover insertion, clock-to-output and the path.
      - none
      - No change. The port budgets count from the mean clock arrival at the top's registers, so insertion cancels.
-     - ``make signoff``, clock and constraint checks at the top.
+     - The early sdc check at the top passes. The clocks check on the routed top has not run yet.
    * - A
      - An asynchronous clear of the divider cut an ``aclk`` pulse short when ``rst_n`` fell.
      - high
      - The divider stops synchronously. It runs while ``rst_n``, sampled by two ``clk`` flops, is high, and it stops low after a full high phase.
-     - ``core_reset`` and ``reset_min``.
+     - ``core_reset`` and ``reset_minimum``.
    * - B
      - An AXI reset released in mid-traffic could leave an enable flop metastable as it enters the dispatcher.
      - high
@@ -77,4 +77,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A secant step of 15 cycles did not fit the divide and the resample into the stage budgets at 909 ps.
      - high
      - The steps are 22 cycles apart, and the dispatcher never gives a tile a job exactly 22 cycles after its previous one.
-     - Tile bench ``full_rate`` and ``random_gaps``, top ``random_gaps`` and ``make stage_report``.
+     - Tile bench ``full_rate`` and ``gaps``, top ``gaps``, and the stage slack table in the trial netlist run record.

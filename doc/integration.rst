@@ -47,7 +47,7 @@ For shift, set ``test_mode`` and ``scan_en`` to 1, run ``clk`` at 10 ns and hold
 Hand-off views
 --------------
 
-``make handoff`` builds the views below for both levels from a clean checkout. The top's views already contain the tiles.
+The hand-off views below are delivered for both levels once routing is in place. The top's views already contain the tiles. At this stage of the design the Makefile builds the levels through placement only, and none of these views exists yet.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,6 @@ GROUPS = [
     ("u_locate", 0x40a040),
     ("u_crossing_pick", 0xc0a020),
     ("u_result", 0xa040c0),
-    ("u_tile", 0xc8c8d8),
     ("u_lattice_store", 0x3070d0),
     ("u_job_queue", 0xd07030),
     ("u_dispatcher", 0xc0a020),
@@ -29,6 +28,7 @@ GROUPS = [
 ]
 OTHER = 0xb0b0b0
 MACRO = 0x303030
+TILE = 0xc8c8d8
 
 
 def read_sizes(lef_files):
@@ -75,7 +75,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("PLACEMENT")
-    colours = [colour for _, colour in GROUPS] + [OTHER, MACRO, 0x000000]
+    colours = [colour for _, colour in GROUPS] + [OTHER, MACRO, TILE, 0x000000]
     layers = {colour: layout.layer(index + 1, 0) for index, colour in enumerate(dict.fromkeys(colours))}
     top.shapes(layers[0x000000]).insert(db.Box(die[0], die[1], die[2], die[3]))
     count = 0
@@ -94,9 +94,11 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         colour = MACRO if width * height > 50.0 else OTHER
+        if master == "sado_tile":
+            colour = TILE
         for prefix, group_colour in GROUPS:
             if name.lstrip("\\").startswith(prefix):
-                colour = group_colour if colour != MACRO or prefix == "u_tile" else MACRO
+                colour = group_colour if colour == OTHER else colour
                 break
         box = db.Box(int(x), int(y), int(x) + int(width * units), int(y) + int(height * units))
         top.shapes(layers[colour]).insert(box)

@@ -19,4 +19,4 @@ set_io_pin_constraint -pin_names {s_axi_* rst_n test_mode scan_*} -region bottom
 set_io_pin_constraint -pin_names {res_*} -region right:[expr { $die_height / 4 }]-[expr { 3 * $die_height / 4 }]
 
 # Place the pins now, so that global placement starts from them
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

@@ -1,0 +1,86 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is setup slack at the slow corner unless the row says otherwise. Hold, overflow and DRC stay empty until a run reaches the clock tree and routing. Figures at placement use estimated parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 10 12 8 8 6 16
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - trial-tile-1
+     - 288de65 (before)
+     - tile
+     - detailed placement
+     - -207
+     - -51,400
+     - 
+     - 
+     - 
+     - 51,029 cells, 6,730 um2 synthesized
+   * - trial-tile-2
+     - 5148515
+     - tile
+     - detailed placement
+     - -263.7
+     - -88,400
+     - 
+     - 
+     - 
+     - 50,838 cells synthesized, 64,560 placed, 8,148 um2 (55%)
+   * - trial-tile-3
+     - 52aeeb6
+     - tile
+     - detailed placement
+     - +42.1
+     - 0
+     - +12.4 (flow, estimate)
+     - 
+     - 
+     - 50,748 cells synthesized, 57,377 placed, 7,680 um2 (52%)
+   * - trial-top-1
+     - 288de65
+     - top
+     - detailed placement
+     - -449
+     - -163,336
+     - 
+     - 
+     - 
+     - 11,437 cells of its own
+   * - bench-4d3ecc5
+     - 4d3ecc5
+     - tile, top
+     - signoff lock, design, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS at both levels
+   * - early-1
+     - 80bf8b4
+     - tile, top
+     - signoff --early
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile FAIL (sdc), top PARTIAL
+
+Records
+-------
+
+* `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3 and trial-top-1.
+* `Early checks <early-checks.rst>`_ covers early-1.

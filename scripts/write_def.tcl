@@ -1,0 +1,4 @@
+# DEF export
+
+read_db $::env(PICTURE_ODB)
+write_def $::env(PICTURE_DEF)
