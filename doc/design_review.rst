@@ -67,7 +67,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An asynchronous clear of the divider cut an ``aclk`` pulse short when ``rst_n`` fell.
      - high
      - The divider stops synchronously. It runs while ``rst_n``, sampled by two ``clk`` flops, is high, and it stops low after a full high phase.
-     - ``core_reset`` and ``reset_minimum``.
+     - The top bench fails any high phase of ``s_axi_aclk`` shorter than a ``clk`` period, in every run. ``core_reset`` and ``reset_minimum`` drop ``rst_n`` inside a high phase. With an asynchronous clear of the divider in a scratch copy, ``core_reset``, ``reset_minimum`` and ``registers`` failed with a 0.455 ns high phase.
    * - B
      - An AXI reset released in mid-traffic could leave an enable flop metastable as it enters the dispatcher.
      - high

@@ -407,6 +407,23 @@ module sado_top_tb;
     drive_fill();
   endtask
 
+  // Check that every high phase of s_axi_aclk lasts a full clk period, also when rst_n falls inside it
+  realtime aclk_rise_time;
+  bit      aclk_seen;
+
+  initial begin
+    aclk_seen = 1'b0;
+    forever begin
+      @(posedge s_axi_aclk);
+      aclk_rise_time = $realtime;
+      aclk_seen = 1'b1;
+      @(negedge s_axi_aclk);
+      if (aclk_seen && $realtime - aclk_rise_time < 0.99 * period_ns) begin
+        fail($sformatf("s_axi_aclk high for %.3f ns, less than one clk period", $realtime - aclk_rise_time));
+      end
+    end
+  end
+
   initial begin
     forever begin
       @(negedge clk);
