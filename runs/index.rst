@@ -68,6 +68,16 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - PASS at both levels
+   * - function-52aeeb6
+     - 52aeeb6
+     - tile, top
+     - signoff lock, design, bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS at both levels (mutants: tile 175 s, top 630 s at 4 threads)
    * - early-1
      - 80bf8b4
      - tile, top
@@ -84,3 +94,4 @@ Records
 
 * `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3 and trial-top-1.
 * `Early checks <early-checks.rst>`_ covers early-1.
+* `Mutants <mutants.rst>`_ covers function-52aeeb6.

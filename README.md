@@ -44,6 +44,18 @@ Results go to `build/`, which a fresh checkout creates empty. `python3 tests/gen
 
 The specification, the interface, the integration notes and the design review table are in `doc/`. The run records are in `runs/`.
 
-## Open items
+## Status
+
+Closed so far:
+
+- The bench passes at both levels with every result checked against the reference model by tag, and the sign-off command's lock, design, bench and mutants checks pass at both levels (run function-52aeeb6). The early constraint checks pass at both levels.
+- The tile is placed on its floorplan at 909 ps with +42.1 ps of setup slack at the slow corner (estimated parasitics, ideal clock), 52.2% utilization and 10.0% SLVT cells (trial-tile-3).
+
+Open:
+
+- The top misses 909 ps at placement by 449 ps (trial-top-1, on an earlier tile). The worst paths are the reset-gated `res_valid` output and the AXI inputs before the clock tree.
+- The tile has 50,748 cells against the plan's 26,000. This is within the specification's limit of 52,000, but it sets the die at about 152,000 um2 of core instead of the plan's 82,000.
+- Scan chains are not stitched, and no clock tree, routing, extraction, hold analysis, power, IR, DRC or LVS has run. The own scripts for the four-state simulation, the scan shift simulation and flat timing are not written yet.
+- Seven mutants survive (listed in `runs/mutants.rst`). The benches meet the sign-off bars, but each survivor still needs a better test.
 
 The open items are listed in `signoff/pending` with their figures, and `runs/index.rst` gives the runs behind them.
