@@ -12,3 +12,5 @@ The top gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed. 
 The tile's limits carry no port budgets, because the specification derives them from the top's paths. The tile's own configuration now states them (364 ps each way in func and 4 ns in shift, with the driver and load of the top's limits), as the tile's SDC already applied. After that change the tile's early run gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passed.
 
 The top's early run did not judge paths into the tiles, because it ran before the tile's timing view existed.
+
+A later early run of the top, with the placed tile's interim timing views in place, stopped on every check with ``a macro's lib has no entry for TT, typical or typical``. The interim views have slow and fast corners only. The top's configuration now names the tile's sign-off views (slow, typical and fast) in their own folder, which is written once the tile is routed. Until then the top's early run notes that the tile has no Liberty and does not judge paths into the tiles, and it passes as before.

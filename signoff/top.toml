@@ -2,6 +2,10 @@
 include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
+# The tile's sign-off views, written once per corner after the tile is routed
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/top/1_2_yosys.v"
 odb = "build/top/6_final.odb"
@@ -25,9 +29,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "sado_tile"
-lef = "build/tile/sado_tile.lef"
+lef = "$tile_views/sado_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/sado_tile_slow.lib", fast = "build/tile/sado_tile_fast.lib" }
+lib = { slow = "$tile_views/sado_tile_slow.lib", typical = "$tile_views/sado_tile_typical.lib", fast = "$tile_views/sado_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
