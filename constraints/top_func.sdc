@@ -29,6 +29,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Hold test_mode low, since the functional mode never bypasses the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
+# Hold scan_en low, since it changes only between scan operations with the core clock stopped
+# Left free, its tree to every scan flop and tile would have to settle within one 909 ps cycle.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -58,6 +58,16 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - 11,437 cells of its own
+   * - trial-top-2
+     - 7d6a373 with the func SDC holding scan_en at 0
+     - top
+     - detailed placement
+     - -199.6
+     - -989
+     - +11.3 (SS, estimate)
+     - 
+     - 
+     - 11,437 cells of its own, 15,540 placed, 45.9% by the specification's definition
    * - bench-4d3ecc5
      - 4d3ecc5
      - tile, top
@@ -92,6 +102,6 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
 Records
 -------
 
-* `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3 and trial-top-1.
+* `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3, trial-top-1 and trial-top-2.
 * `Early checks <early-checks.rst>`_ covers early-1.
 * `Mutants <mutants.rst>`_ covers function-52aeeb6.

@@ -60,6 +60,16 @@ Setup slack at placement with estimated parasitics and ideal clocks is now +42.1
 
 The top's worst path at placement (trial-top-1) ran from the core reset synchronizer to ``res_valid``, because the port gating shares the reset net that fans out to the whole top. The AXI inputs also missed their 909 ps budget by up to 162 ps before the clock tree, since the forwarded clock's insertion is not yet balanced against ``aclk``.
 
+Trial-top-2 placed the top on the re-pipelined tile with ``scan_en`` held at 0 by case analysis in the functional mode. Before that change the ``scan_en`` tree to every scan flop and tile failed 1,158 endpoints by up to 450 ps, although the pin only changes with the core clock stopped. Six endpoints still fail, all on reset gating of ports in the RTL::
+
+   u_core_reset_sync.stage_q[1] -> res_valid                 -199.6 ps
+   s_axi_aresetn -> s_axi_awready, s_axi_wready, s_axi_arready,
+                    s_axi_bvalid, s_axi_rvalid               -155 to -160 ps
+   wns max -199.58
+   tns max -988.90
+
+The ``res_valid`` path runs from the southwest reset synchronizer to the east edge through the port's AND gate. The AXI outputs are ANDed with ``s_axi_aresetn``, which makes an input-to-output path that has 909 ps of input and 909 ps of output budget on an 1,818 ps clock and cannot close. Both need a registered form of the gating in the RTL, and ``job_ready`` and ``fill_ready`` share the same structure.
+
 What was not run
 ----------------
 

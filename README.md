@@ -10,14 +10,14 @@ The design is **not signed off**. It is at the trial-netlist stage: both levels 
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile +42.1 ps at placement (estimated parasitics, ideal clock); top -449 ps at placement | trial-tile-3, 52aeeb6; trial-top-1, 288de65 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile +42.1 ps at placement (estimated parasitics, ideal clock); top -199.6 ps at placement, 6 failing endpoints | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
 | AXI clock | 1818 ps, divided and synchronous | divider in RTL; timed in the func SDC | constraints/top_func.sdc |
 | tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max) | signoff bench, tile, 4d3ecc5 |
 | block latency without contention | at most 108 cycles | 81 cycles | signoff bench, top, 4d3ecc5 |
 | throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | signoff bench, top, 4d3ecc5 |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 50,748 synthesized, 57,377 placed | trial-tile-3, 52aeeb6 |
 | cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 11,437 synthesized | trial-top-1, 288de65 |
-| utilization | 58% tile, 54% top | tile 52.2%; top 46.7% by the specification's definition (85.6% with tile outlines as macros) | trial-tile-3, 52aeeb6; trial-top-1, 288de65 |
+| utilization | 58% tile, 54% top | tile 52.2%; top 45.9% by the specification's definition (85.6% with tile outlines as macros) | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
 | SLVT share | at most 35% a level | tile 10.0%, top 4.6% | trial-tile-3, 52aeeb6; trial-top-1, 288de65 |
 | clock insertion, skew | 600 ps (720 through the divider), 100 ps, 80 ps in a tile | not measured: no clock tree yet | |
 | static IR drop | 0.5% tile, 1.5% top | not measured: not routed | |
@@ -53,7 +53,7 @@ Closed so far:
 
 Open:
 
-- The top misses 909 ps at placement by 449 ps (trial-top-1, on an earlier tile). The worst paths are the reset-gated `res_valid` output and the AXI inputs before the clock tree.
+- The top misses 909 ps at placement by 199.6 ps on six endpoints (trial-top-2). All six are reset gating of ports in the RTL: `res_valid` from the core reset synchronizer, and the AXI ready and valid outputs ANDed with `s_axi_aresetn`.
 - The tile has 50,748 cells against the plan's 26,000. This is within the specification's limit of 52,000, but it sets the die at about 152,000 um2 of core instead of the plan's 82,000.
 - Scan chains are not stitched, and no clock tree, routing, extraction, hold analysis, power, IR, DRC or LVS has run. The own scripts for the four-state simulation, the scan shift simulation and flat timing are not written yet.
 - Seven mutants survive (listed in `runs/mutants.rst`). The benches meet the sign-off bars, but each survivor still needs a better test.
