@@ -16,9 +16,9 @@ The design is **not signed off**. It is at the trial-netlist stage: both levels 
 | block latency without contention | at most 108 cycles | 81 cycles | signoff bench, top, 4d3ecc5 |
 | throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | signoff bench, top, 4d3ecc5 |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 50,748 synthesized, 57,377 placed | trial-tile-3, 52aeeb6 |
-| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 11,437 synthesized | trial-top-1, 288de65 |
+| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 11,437 synthesized, 15,540 placed | trial-top-2, 7d6a373 + SDC |
 | utilization | 58% tile, 54% top | tile 52.2%; top 45.9% by the specification's definition (85.6% with tile outlines as macros) | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
-| SLVT share | at most 35% a level | tile 10.0%, top 4.6% | trial-tile-3, 52aeeb6; trial-top-1, 288de65 |
+| SLVT share | at most 35% a level | tile 10.0%, top 4.2% | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
 | clock insertion, skew | 600 ps (720 through the divider), 100 ps, 80 ps in a tile | not measured: no clock tree yet | |
 | static IR drop | 0.5% tile, 1.5% top | not measured: not routed | |
 | hold at FF | no violation | not measured: no clock tree yet | |
