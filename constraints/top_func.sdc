@@ -4,13 +4,10 @@
 create_clock -name clk -period 909 [get_ports clk]
 
 # AXI clock and its forwarded copy
-# Define aclk on the divider flop's output, the only fixed name on the aclk path.
-# A clock on a flop's own output can stop the tree builder: a named buffer after the flop would be safer.
-set aclk_root [get_pins {s_axi_aclk$_DFF_P_/QN}]
+# Define aclk on the named buffer after the divider flop, since a clock on the flop's own output stops the tree builder.
+set aclk_root [get_pins {u_aclk_buffer.u_buffer/Y}]
 create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 $aclk_root
-
-# Invert the forwarded clock, since the port and the AXI registers both see the flop through one inverter
-create_generated_clock -name s_axi_aclk -source $aclk_root -divide_by 1 -invert [get_ports s_axi_aclk]
+create_generated_clock -name s_axi_aclk -source $aclk_root -divide_by 1 [get_ports s_axi_aclk]
 
 # Uncertainty
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -54,3 +51,9 @@ set_input_delay -clock s_axi_aclk -max 909 $axi_inputs
 set_input_delay -clock s_axi_aclk -min 0 $axi_inputs
 set_output_delay -clock s_axi_aclk -max 909 $axi_outputs
 set_output_delay -clock s_axi_aclk -min 0 $axi_outputs
+
+# Take no timing from the AXI reset pin to the handshake outputs
+# The pin only ever forces them low, without a clock. When it rises, the handshake registers are still clear and
+# stay clear for two more aclk cycles (assertion handshake_clear_at_release in the AXI slave), so its rising edge
+# never reaches these outputs. Timed as a path, it would have no time at all: 909 ps in and 909 ps out of 1818 ps.
+set_false_path -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]

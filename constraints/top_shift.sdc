@@ -4,13 +4,10 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # AXI clock and its forwarded copy
-# Define aclk on the divider flop's output, the only fixed name on the aclk path.
-# A clock on a flop's own output can stop the tree builder: a named buffer after the flop would be safer.
-set aclk_root [get_pins {s_axi_aclk$_DFF_P_/QN}]
+# Define aclk on the named buffer after the divider flop, since a clock on the flop's own output stops the tree builder.
+set aclk_root [get_pins {u_aclk_buffer.u_buffer/Y}]
 create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 $aclk_root
-
-# Invert the forwarded clock, since the port and the AXI registers both see the flop through one inverter
-create_generated_clock -name s_axi_aclk -source $aclk_root -divide_by 1 -invert [get_ports s_axi_aclk]
+create_generated_clock -name s_axi_aclk -source $aclk_root -divide_by 1 [get_ports s_axi_aclk]
 
 # Uncertainty
 set_clock_uncertainty -setup 27 [all_clocks]

@@ -1,6 +1,7 @@
 {
   "top": "sado_top",
   "files": [
+    "rtl/common/sado_clock_buffer.sv",
     "rtl/common/sado_clock_gate.sv",
     "rtl/common/sado_regfile_64x64.sv",
     "rtl/common/sado_reset_sync.sv",

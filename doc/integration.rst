@@ -39,7 +39,7 @@ The fill rules are in the interface, section Fills. Traversal can keep them with
 Test
 ----
 
-The top has eight scan chains on ``scan_in`` and ``scan_out``, and each tile has four of its own. The chain lengths and the mapping of tile chains to top chains are set at first synthesis and come with the hand-off netlist.
+The top has eight scan chains on ``scan_in`` and ``scan_out``, and each tile has four of its own. Chains 0 to 6 carry the tiles' chains and the top's ``clk`` registers, and chain 7 carries the ``aclk`` registers alone. The specification, section Scan and clock gating, gives the mapping, and the chain order of every chain comes with the hand-off netlist.
 
 For shift, set ``test_mode`` and ``scan_en`` to 1, run ``clk`` at 10 ns and hold both resets deasserted. ``test_mode`` keeps the divider running, so the chains on ``aclk`` shift at 20 ns. The divider, its two run flops and the reset synchronizers are not scan flops. Every clock gate takes ``scan_en`` as its test enable and opens during shift. In functional use tie ``test_mode`` and ``scan_en`` low.
 

@@ -649,8 +649,11 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
    * - AXI handshake state
      - Frozen with ``aclk`` and resumed afterwards.
      - Cleared. A transfer in progress is dropped without a response.
-   * - ``job_ready``, ``fill_ready``, ``res_valid``
+   * - ``job_ready``, ``fill_ready``
      - Low as soon as ``rst_n`` falls.
+     - Unchanged.
+   * - ``res_valid``
+     - Low from the first ``clk`` edge after ``rst_n`` falls.
      - Unchanged.
    * - AXI ready and valid outputs
      - Held, with ``s_axi_aclk`` stopped.
@@ -662,7 +665,7 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
 Core reset
 ~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls, and the top's logic and the tiles, which take it through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
+You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls, so ``job_ready`` and ``fill_ready`` fall at once. ``res_valid`` is a register output and falls at the first ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result, and because traversal is reset with the core you may drop it. The the top's logic and the tiles, which take it through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
 
 After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns a value sampled around the start of the reset, and whether its counters are already cleared is not defined.
 

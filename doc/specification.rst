@@ -249,18 +249,18 @@ Clocks, resets and test
 Clocks
 ~~~~~~
 
-``clk`` is the core clock of 909 ps. ``aclk`` is a divide-by-two of ``clk`` made inside the top, and ``s_axi_aclk`` is ``aclk`` forwarded to an output port. The AXI4-Lite slave runs on ``aclk`` and every AXI port is timed against ``s_axi_aclk``. The paths between ``clk`` and ``aclk`` need no synchronizer, because ``aclk`` is a divided copy of ``clk``. The event counters count in the ``clk`` domain and are read through these synchronous paths. The ``clk`` register that samples a read value changes only at the ``clk`` edges at which ``aclk`` falls, so the transfer into the ``aclk`` domain is the same in RTL and in a netlist.
+``clk`` is the core clock of 909 ps. ``aclk`` is a divide-by-two of ``clk`` made inside the top. The divider flop drives a buffer cell behind the wrapper ``sado_clock_buffer`` (instance ``u_aclk_buffer``), on whose output the constraints define ``aclk``, and ``s_axi_aclk`` is that buffer's output forwarded to an output port. The AXI4-Lite slave runs on ``aclk`` and every AXI port is timed against ``s_axi_aclk``. The paths between ``clk`` and ``aclk`` need no synchronizer, because ``aclk`` is a divided copy of ``clk``. The event counters count in the ``clk`` domain and are read through these synchronous paths. The ``clk`` register that samples a read value changes only at the ``clk`` edges at which ``aclk`` falls, so the transfer into the ``aclk`` domain is the same in RTL and in a netlist. It takes that phase from a second ``clk`` register that toggles exactly as the divider does, so the clock itself never drives logic.
 
 The divider is a plain flop that toggles while the signal ``divider_run`` is high. ``divider_run`` is ``rst_n`` sampled by two plain ``clk`` flops and follows the reset synchronously in both directions. When the core reset starts, ``aclk`` finishes its high phase and stops low. An asynchronous clear of the divider would instead cut an ``aclk`` pulse short and could corrupt an AXI transfer in progress. In ``test_mode`` the divider always runs.
 
 Resets
 ~~~~~~
 
-``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. The gates on ``job_ready``, ``fill_ready`` and ``res_valid`` take the synchronizer output itself, so these outputs fall as soon as ``rst_n`` falls. Datapath registers have no reset.
+``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. The gates on ``job_ready`` and ``fill_ready`` take the synchronizer output itself, so these outputs fall as soon as ``rst_n`` falls. The ``res_valid`` register is cleared by the synchronizer output itself and falls at the first ``clk`` edge after ``rst_n`` falls. It has no gate after it, because a gate there would carry the synchronizer's output from the southwest corner to the east edge within the output budget. Datapath registers have no reset.
 
 The core reset stops ``aclk`` and leaves the AXI domain alone. The AXI port then freezes with its state intact and completes a transfer in progress after the core reset ends.
 
-The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
+The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. The constraints take no timing from ``s_axi_aresetn`` to these outputs. The pin lowers them without a clock, and when it rises the handshake registers are clear and stay clear for two more ``aclk`` cycles, so its rising edge never reaches an output. The assertion ``handshake_clear_at_release`` in the AXI slave checks this in every bench run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
 
 What each reset clears, and its minimum length, are in the interface document, section Resets.
 
@@ -270,6 +270,8 @@ Scan and clock gating
 Every flop is a scan flop except the divider, the two ``divider_run`` flops and the flops of the reset synchronizers. The synchronizers stay out of the chains so that chain data never acts as a reset during shift. Registers that load rarely are clocked through ``sado_clock_gate``, an ICG cell with its test enable on ``scan_en``. In the tile these are the lattice entries and the per-job banks (job contexts, tags, sample distances and brackets). In the top they are the four fill buffer slots and the eight lane data registers. Every other flop is a plain enable flop.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at 10 ns and ``aclk`` at 20 ns, and the tester holds both resets deasserted. Each level has its own chains and its own scan ports, four chains in a tile and eight at the top.
+
+The top's RTL joins the tiles' chains to its own scan ports. Chain k, for k from 0 to 6, runs from ``scan_in[k]`` through the four chains of tile k in series. Tile 7 adds one chain each to chains 2, 3, 5 and 6, which keeps the longest chain short. The flow then stitches the top's own ``clk`` registers in front of ``scan_out[k]`` on chains 0 to 6, balancing their lengths. Chain 7 holds the ``aclk`` registers alone, because they shift at half the rate of the ``clk`` registers.
 
 
 Floorplan and clocking

@@ -24,7 +24,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 # Put scan_en on every scan flop
 # The divider and the two synchronizers clocked by their own reset pins stay plain, as the plan requires.
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_EXCLUDE = s_axi_aclk$$_DFF_P_ u_divider_run_sync.* u_axi_reset_sync.* u_core_reset_sync.*
+export SCAN_EXCLUDE = aclk_q$$_DFF_P_ u_divider_run_sync.* u_axi_reset_sync.* u_core_reset_sync.*
 
 # Place pins on M4 and M6 at the west and east edges, M5 and M7 at the south edge
 export IO_PLACER_H = M4 M6

@@ -44,9 +44,7 @@ module sado_top #(
 
   input  logic         test_mode,
   input  logic         scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]   scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]   scan_out
 );
 
@@ -61,6 +59,7 @@ module sado_top #(
   logic         divider_run;
   logic         aclk_q;
   logic         aclk;
+  logic         aclk_phase_q;
   logic         axi_reset_n;
   logic         logic_reset_n_q;
   logic [TILES-1:0] tile_reset_n_q;
@@ -135,8 +134,9 @@ module sado_top #(
   logic [191:0] tile_row_out_data [TILES];
   logic         tile_res_out_valid [TILES];
   logic [63:0]  tile_res_out_data [TILES];
-  logic [3:0]   tile_scan_out [TILES];
   // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]   tile_scan_in [TILES];
+  logic [3:0]   tile_scan_out [TILES];
 
   // Synchronize the core reset
   sado_reset_sync #(
@@ -165,8 +165,19 @@ module sado_top #(
     aclk_q <= divider_run & ~aclk_q;
   end
 
-  assign aclk = aclk_q;
-  assign s_axi_aclk = aclk_q;
+  // Buffer the divided clock in a named cell, so that the constraints define aclk on its output
+  sado_clock_buffer u_aclk_buffer (
+    .clk_in  (aclk_q),
+    .clk_out (aclk)
+  );
+
+  assign s_axi_aclk = aclk;
+
+  // Follow the aclk phase in a register of its own
+  // The AXI slave samples read data by this phase, so the clock itself never drives data.
+  always_ff @(posedge clk) begin
+    aclk_phase_q <= divider_run & ~aclk_phase_q;
+  end
 
   // Synchronize the AXI reset in both directions
   sado_reset_sync #(
@@ -311,7 +322,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[0]),
     .scan_out       (tile_scan_out[0]),
     .job_in_valid   (tile_job_in_valid[0]),
     .job_in_target  (tile_job_in_target[0]),
@@ -336,7 +347,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[1]),
     .scan_out       (tile_scan_out[1]),
     .job_in_valid   (tile_job_in_valid[1]),
     .job_in_target  (tile_job_in_target[1]),
@@ -361,7 +372,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[2]),
     .scan_out       (tile_scan_out[2]),
     .job_in_valid   (tile_job_in_valid[2]),
     .job_in_target  (tile_job_in_target[2]),
@@ -386,7 +397,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[3]),
     .scan_out       (tile_scan_out[3]),
     .job_in_valid   (tile_job_in_valid[3]),
     .job_in_target  (tile_job_in_target[3]),
@@ -411,7 +422,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[4]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[4]),
     .scan_out       (tile_scan_out[4]),
     .job_in_valid   (tile_job_in_valid[4]),
     .job_in_target  (tile_job_in_target[4]),
@@ -436,7 +447,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[5]),
     .scan_out       (tile_scan_out[5]),
     .job_in_valid   (tile_job_in_valid[5]),
     .job_in_target  (tile_job_in_target[5]),
@@ -461,7 +472,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[6]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[6]),
     .scan_out       (tile_scan_out[6]),
     .job_in_valid   (tile_job_in_valid[6]),
     .job_in_target  (tile_job_in_target[6]),
@@ -486,7 +497,7 @@ module sado_top #(
     .rst_n          (tile_reset_n_q[7]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[7]),
     .scan_out       (tile_scan_out[7]),
     .job_in_valid   (tile_job_in_valid[7]),
     .job_in_target  (tile_job_in_target[7]),
@@ -506,8 +517,9 @@ module sado_top #(
     .res_out_data   (tile_res_out_data[7])
   );
   // Merge the two row chains
+  // Clear the result valid from the synchronizer itself, so that it falls at the first clk edge of a core reset
   always_ff @(posedge clk) begin
-    if (!logic_reset_n_q) begin
+    if (!core_reset_n) begin
       res_valid_q <= 1'b0;
     end else begin
       res_valid_q <= tile_res_out_valid[3] | tile_res_out_valid[7];
@@ -526,7 +538,7 @@ module sado_top #(
     end
   end
 
-  assign res_valid = res_valid_q & core_reset_n;
+  assign res_valid = res_valid_q;
   assign res_data = res_data_q;
 
   // Turn the AXI clear request into one clk pulse
@@ -595,7 +607,7 @@ module sado_top #(
   sado_axi_slave u_axi_slave (
     .clk            (clk),
     .aclk           (aclk),
-    .aclk_high      (aclk_q),
+    .aclk_high      (aclk_phase_q),
     .reset_n        (axi_reset_n),
     .s_axi_aresetn  (s_axi_aresetn),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -628,6 +640,19 @@ module sado_top #(
     .error_clear    (error_clear)
   );
 
-  assign scan_out = 8'd0;
+  // Join the tiles' scan chains
+  // Tiles 0 to 6 each put their four chains in series behind scan_in of their own number. Tile 7 gives one chain to
+  // each of chains 2, 3, 5 and 6, and chain 7 is left to the aclk registers, which shift at half the rate.
+  always_comb begin
+    for (int tile = 0; tile < TILES - 1; tile++) begin
+      tile_scan_in[tile] = {tile_scan_out[tile][2:0], scan_in[tile]};
+    end
+    tile_scan_in[TILES-1] = {tile_scan_out[6][3], tile_scan_out[5][3], tile_scan_out[3][3], tile_scan_out[2][3]};
+  end
+
+  // Hand the chain tails to the scan outputs
+  // The flow stitches the top's own scan registers in front of each scan output.
+  assign scan_out = {scan_in[7], tile_scan_out[7][3], tile_scan_out[7][2], tile_scan_out[4][3],
+                     tile_scan_out[7][1], tile_scan_out[7][0], tile_scan_out[1][3], tile_scan_out[0][3]};
 
 endmodule
