@@ -4,6 +4,10 @@
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Keep the aclk buffer, which the constraints name as the root of aclk
+# Set only once its supplies are connected, since global_connect skips a cell that is not to be touched.
+set_dont_touch [get_cells {u_aclk_buffer.u_buffer}]
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and straps for the top's own cells, and a mesh on M8 and M9 with supply pins on M9
