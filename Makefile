@@ -143,3 +143,128 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/tile.def --png runs/pictures/tile_place.png --width 420
 	PICTURE_ODB=$(BUILD_ROOT)/top/3_place.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/sado_tile.lef --png runs/pictures/top_place.png --width 800
+
+# Own checks
+# Flat timing across the hierarchy, clock insertion and skew, the tile's stage timing and its register fanout.
+# They read the routed databases unless TILE_ODB and TOP_ODB name others, and take the netlist and parasitics
+# that scripts/write_check_views.tcl writes from each into build/checks/views. Signoff's own layout/final.v and
+# parasitics/CORNER.spef can stand in through TILE_NETLIST, TOP_NETLIST and the *_SPEF_SS and *_SPEF_FF settings.
+# The SLVT share and the channels between tile columns are held by scripts/check_floorplan.tcl.
+CHECKS_DIR = $(BUILD_ROOT)/checks
+TILE_ODB ?= $(BUILD_ROOT)/tile/6_final.odb
+TOP_ODB ?= $(BUILD_ROOT)/top/6_final.odb
+check_views_path = $(CHECKS_DIR)/views/$(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(basename $(1))))
+TILE_CHECK_VIEWS = $(call check_views_path,$(TILE_ODB))
+TOP_CHECK_VIEWS = $(call check_views_path,$(TOP_ODB))
+TILE_NETLIST ?= $(TILE_CHECK_VIEWS).v
+TOP_NETLIST ?= $(TOP_CHECK_VIEWS).v
+TILE_SPEF_SS ?= $(TILE_CHECK_VIEWS).spef
+TILE_SPEF_FF ?= $(TILE_SPEF_SS)
+TOP_SPEF_SS ?= $(TOP_CHECK_VIEWS).spef
+TOP_SPEF_FF ?= $(TOP_SPEF_SS)
+CHECK_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
+
+# Limits of the specification
+SLACK_MIN_PS ?= 0
+LATENCY_MAX_PS ?= 600
+DIVIDED_LATENCY_MAX_PS ?= 720
+SKEW_MAX_PS ?= 100
+TILE_SKEW_MAX_PS ?= 80
+STAGE_MIN_PCT ?= 60
+STAGE_MAX_PCT ?= 100
+FANOUT_MAX ?= 24
+
+# Slow and fast standard cells in every Vt, the same files as the platform's, and the SRAMs' only view
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_CELL_FILES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+	SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+asap7_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(ASAP7_CELL_FILES))))
+SRAM_LIBERTY = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+LIBERTY_SS = $(call asap7_liberty,SS) $(SRAM_LIBERTY)
+LIBERTY_FF = $(call asap7_liberty,FF) $(SRAM_LIBERTY)
+
+check_env = LIBERTY_SS="$(LIBERTY_SS)" LIBERTY_FF="$(LIBERTY_FF)" \
+	TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	TILE_SPEF_SS=$(TILE_SPEF_SS) TILE_SPEF_FF=$(TILE_SPEF_FF) TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
+	SLACK_MIN_PS=$(SLACK_MIN_PS) LATENCY_MAX_PS=$(LATENCY_MAX_PS) DIVIDED_LATENCY_MAX_PS=$(DIVIDED_LATENCY_MAX_PS) \
+	SKEW_MAX_PS=$(SKEW_MAX_PS) TILE_SKEW_MAX_PS=$(TILE_SKEW_MAX_PS) \
+	STAGE_MIN_PCT=$(STAGE_MIN_PCT) STAGE_MAX_PCT=$(STAGE_MAX_PCT) FANOUT_MAX=$(FANOUT_MAX)
+check_lines = grep --line-buffered -E '^(PASS|FAIL|INFO|check_|flat_design|write_check_views| +stage )'
+
+# Write a level's netlist and parasitics from its database
+# Arguments: database, path of the views without extension.
+check_views = mkdir -p $(dir $(2)) && \
+	CHECK_ODB=$(1) CHECK_NETLIST=$(2).v CHECK_SPEF=$(2).spef CHECK_LIBERTY="$(LIBERTY_SS)" PLATFORM_DIR=$(ASAP7_DIR) \
+	openroad -no_splash -exit $(PROJECT_ROOT)/scripts/write_check_views.tcl | tee $(2).log | $(check_lines)
+
+$(TILE_CHECK_VIEWS).v $(TILE_CHECK_VIEWS).spef &: $(TILE_ODB)
+	@$(call check_views,$<,$(TILE_CHECK_VIEWS))
+
+$(TOP_CHECK_VIEWS).v $(TOP_CHECK_VIEWS).spef &: $(TOP_ODB)
+	@$(call check_views,$<,$(TOP_CHECK_VIEWS))
+
+.PHONY: check-flat-timing check-clock-tree check-stage-timing check-register-fanout check-own
+
+# Time the flat design in each corner and mode, one session each, and fail at the end if any failed
+check-flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF_SS) $(TILE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+		for mode in func shift; do \
+			$(check_env) CHECK_CORNER=$$corner CHECK_MODE=$$mode TOP_SDC=$(CHECK_CONSTRAINTS)/top_$$mode.sdc \
+			sta -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS_DIR)/flat_timing_$${corner}_$$mode.log \
+			| $(check_lines) || status=1; \
+		done; \
+	done; \
+	echo "check-flat-timing: paths in $(CHECKS_DIR)/flat_timing_*.log"; \
+	exit $$status
+
+# Judge insertion and skew at the slow corner, and report them at the fast one
+check-clock-tree: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF_SS) $(TILE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+		$(check_env) CHECK_CORNER=$$corner CHECK_MODE=func TOP_SDC=$(CHECK_CONSTRAINTS)/top_func.sdc \
+		sta -no_splash -exit scripts/check_clock_tree.tcl | tee $(CHECKS_DIR)/clock_tree_$$corner.log \
+		| $(check_lines) || status=1; \
+	done; \
+	exit $$status
+
+check-stage-timing: $(TILE_NETLIST) $(TILE_SPEF_SS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) TILE_SDC=$(CHECK_CONSTRAINTS)/tile_func.sdc \
+		sta -no_splash -exit scripts/check_stage_timing.tcl | tee $(CHECKS_DIR)/stage_timing.log | $(check_lines)
+	@echo "check-stage-timing: worst path of each stage in $(CHECKS_DIR)/stage_timing.log"
+
+check-register-fanout: $(TILE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) sta -no_splash -exit scripts/check_register_fanout.tcl | tee $(CHECKS_DIR)/register_fanout.log \
+		| $(check_lines)
+
+check-own: check-flat-timing check-clock-tree check-stage-timing check-register-fanout
+
+# Four-state simulation
+.PHONY: four-state
+
+FOUR_STATE_DIR = $(BUILD_ROOT)/four_state
+FOUR_STATE_SOURCES = $(wildcard $(PROJECT_ROOT)/tb/models/*.sv) $(wildcard $(PROJECT_ROOT)/tb/models/*.v) \
+	$(wildcard $(RTL_COMMON)/*.sv) $(wildcard $(RTL_TILE)/*.sv) $(wildcard $(RTL_TOP)/*.sv) \
+	$(PROJECT_ROOT)/tb/sado_top_four_state_tb.sv
+
+# Icarus keeps every register unknown until reset clears it, so the run fails on any control output left unknown
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@echo "four-state: compiling sado_top with Icarus"
+	@iverilog -g2012 -o $(FOUR_STATE_DIR)/sim -s sado_top_four_state_tb $(FOUR_STATE_SOURCES) \
+		> $(FOUR_STATE_DIR)/compile.log 2>&1 || { cat $(FOUR_STATE_DIR)/compile.log; exit 1; }
+	@echo "four-state: running"
+	@vvp -n $(FOUR_STATE_DIR)/sim | tee $(FOUR_STATE_DIR)/run.log
+	@grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/run.log
+
+# Scan shift simulation
+.PHONY: scan-shift
+
+# Shift every chain of the tile on its own netlist, then every chain of the top with each tile standing in as its chains
+scan-shift:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py tile --build $(BUILD_ROOT)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py top --build $(BUILD_ROOT)

@@ -42,12 +42,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The core reset stops ``aclk`` before the AXI slave is reset, so a write accepted before the reset never gets its response. The AXI outputs are unknown after power-up until ``aclk`` runs.
      - high
      - The core reset leaves the AXI domain alone, which freezes and resumes. ``s_axi_aresetn`` forces the slave's ready and valid outputs low directly.
-     - ``core_reset``, ``axi_reset`` and ``reset_minimum``. The four-state simulation is not written yet.
+     - ``core_reset``, ``axi_reset`` and ``reset_minimum``, and the four-state simulation (``make four-state``).
    * - R7
      - In shift mode chain data on the core reset synchronizer clears the divider, so the ``aclk`` chains get fewer clocks than the tester counts.
      - high
      - The synchronizers are out of the chains and pass the reset pin in ``test_mode``. The divider runs in ``test_mode``.
-     - Not covered yet. The scan shift simulation, with long runs of zeros, comes with the chain stitching.
+     - The scan shift simulation (``make scan-shift``), with long runs of zeros. It has shifted the tile's chains; the top's chains have not been shifted yet.
    * - R8
      - Two evaluators need more read ports, collide in the resample unit and leave fills too few bank cycles.
      - medium

@@ -476,7 +476,7 @@ Cycle 0 of a job is the cycle in which the tile samples ``job_in_valid`` high wi
 
 The eight rows of the job's lattice arrive on lane 0 in cycles 0 to 7, one a cycle, each with its row number. They may start at any row number and follow in rotated order. Lanes 1 to 3 leave unchanged on ``row_out`` lanes 0 to 2 one cycle later.
 
-The tile's own result leaves on ``res_out`` L cycles after cycle 0, where L is the tile latency of the specification. In a cycle without its own result the tile puts ``res_in`` of the previous cycle on ``res_out``. Its own result and a result on ``res_in`` never meet, because the top keeps every path equally long and dispatches at most one job a cycle. The tile asserts this in simulation, and the outcome of a meeting is not defined.
+The tile's own result leaves on ``res_out`` L cycles after cycle 0, where L is the tile latency of the specification. In a cycle without its own result the tile puts ``res_in_valid`` of the previous cycle on ``res_out_valid``, and ``res_in_data`` with it when that valid is high. While ``res_out_valid`` is low, ``res_out_data`` holds the last word it carried. Its own result and a result on ``res_in`` never meet, because the top keeps every path equally long and dispatches at most one job a cycle. The tile asserts this in simulation, and the outcome of a meeting is not defined.
 
 The top guarantees that a tile's next job arrives at least 16 cycles after its previous one and never exactly ``SECANT_SPACING`` = 22 cycles after it. The tile asserts both in simulation. The reason is given in the specification, section Secant spacing.
 
@@ -665,7 +665,7 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
 Core reset
 ~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls, so ``job_ready`` and ``fill_ready`` fall at once. ``res_valid`` is a register output and falls at the first ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result, and because traversal is reset with the core you may drop it. The the top's logic and the tiles, which take it through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
+You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls, so ``job_ready`` and ``fill_ready`` fall at once. ``res_valid`` is a register output and falls at the first ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result, and because traversal is reset with the core you may drop it. The top's logic and the tiles, which take it through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
 
 After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns a value sampled around the start of the reset, and whether its counters are already cleared is not defined.
 

@@ -88,6 +88,36 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - PASS at both levels (mutants: tile 175 s, top 630 s at 4 threads)
+   * - function-2
+     - 42eceea (with the new tests)
+     - tile, top
+     - signoff bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS at both levels, one tile survivor (mutants: tile 254 s, top 950 s at 2 threads)
+   * - four-state-1
+     - 42eceea (with the new tests)
+     - top
+     - four-state simulation (RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS
+   * - scan-shift-1
+     - 42eceea (with the new tests)
+     - tile
+     - scan shift simulation (clock tree netlist)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 4 chains of 1818 flops
    * - early-1
      - 80bf8b4
      - tile, top
@@ -104,4 +134,5 @@ Records
 
 * `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3, trial-top-1 and trial-top-2.
 * `Early checks <early-checks.rst>`_ covers early-1.
-* `Mutants <mutants.rst>`_ covers function-52aeeb6.
+* `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6 and function-2.
+* `Reset and scan simulations <reset-and-scan-simulations.rst>`_ covers four-state-1 and scan-shift-1.

@@ -1,17 +1,83 @@
-=======
-Mutants
-=======
+=====================
+Mutants and coverage
+=====================
 
-Run function-52aeeb6 ran ``signoff run --only lock,design,bench,mutants`` on a clean clone of commit 52aeeb6, with four threads for the top and three for the tile. Lock, design, bench and mutants passed at both levels. Mutants took 175 s at the tile and 630 s at the top.
+Function-2
+----------
 
-The benches caught enough of each draw, but these mutants survived::
+Run function-2 ran ``signoff run --only bench,mutants`` and ``--only coverage`` on the working tree of commit 42eceea with the tests below, using two threads at each level. It answers the seven survivors of function-52aeeb6.
 
-   tile survivor 17 (all): rtl/tile/sado_divider.sv:109: u_secant_unit.u_divider.stage_divisor[227] stuck at 1
-   tile survivor 22 (all): rtl/tile/sado_secant_unit.sv:66: u_secant_unit.gen_sum[3].third[60] stuck at 0 in 'a ^ b'
-   tile survivor 23 (all): rtl/tile/sado_secant_unit.sv:367: u_secant_unit.gen_sum[1].fourth[4] inverted
-   tile survivor 25 (all): rtl/common/sado_clock_gate.sv:10: a clock gate's clk inverted
-   tile survivor 100 (control): rtl/tile/sado_result.sv:84: u_result.res_in_valid stuck at 1 as the condition of 'res_out_data <= res_in_data;'
-   top survivor 26 (all): rtl/top/sado_lattice_store.sv:117: bit 2 of 'ring_left_q[slot]' inverted
-   top survivor 97 (control): rtl/top/sado_lattice_store.sv:129: u_lattice_store.fill_advance stuck at 1
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
 
-Each survivor still needs a better test. Survivors 17, 22 and 23 sit in the divider and product sums at bits that the generated cases do not reach, so they call for directed cases with large divisors and product carries into those bits. Survivor 100 changes ``res_out_data`` while ``res_out_valid`` is low, which the tile bench does not check, so the bench should hold the data output to its last value between results. Survivors 26 and 97 change the fill blocking only in states that the fill race cases do not enter. None of these tests is written yet.
+   * - Level
+     - All mutants
+     - Control mutants
+     - Lines
+     - Branches
+   * - tile
+     - 29 of 30 (was 26 of 30, 2 others proved equivalent, 1 set aside)
+     - 20 of 20 (was 19 of 20, 3 others proved equivalent)
+     - 386 of 386, 100%
+     - 173 of 173, 100%
+   * - top
+     - 30 of 30 (was 29 of 30)
+     - 20 of 20 (was 19 of 20, 3 others proved equivalent)
+     - 707 of 707, 100%
+     - 294 of 294, 100%
+
+The draw changes little between the runs, because it comes from each expression's own text. The seven survivors of function-52aeeb6 were drawn again and are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Survivor
+     - Test
+     - Result
+   * - tile 17, ``stage_divisor`` bit 2 stuck at 1 in the last divider stage
+     - Four cases with abs(f0) + abs(f1) = 2^19 and abs(f0) odd, so that q ends in binary 10 with no remainder, and the first secant point just below the diagonal of a cell, so that the last bit of q decides the micro-triangle.
+     - caught by ``full_rate`` and ``gaps``
+   * - tile 22, a carry bit of the t product sum
+     - Six rays on ramp lattices whose second t product lies within 2^16 of the rounding tie, with the rounded t on a step of the result field.
+     - caught
+   * - tile 23, bit 4 of the v product sum
+     - Thirty-six cases, one for u and v at each tie bit, whose first product rounds up from 2^19 + 2^bit onto the diagonal of a cell. The earlier tie cases used a flat lattice off any cell edge, so a wrong rounding of u or v changed no result.
+     - caught
+   * - tile 100, ``res_out_data`` loaded while ``res_in_valid`` is low
+     - The tile bench checks in every cycle that ``res_out_data`` holds while ``res_out_valid`` is low.
+     - caught
+   * - tile 25, clock of one lattice-row clock gate inverted
+     - None. See below.
+     - survives
+   * - top 26, bit 2 of ``ring_left_q`` inverted in the fill blocking
+     - Thirty-two trials in ``fill_races`` with a single load of the raced lattice next to a load of another lattice. The bench moves the bank phase of the raced load on by one from trial to trial, and each of the four first beats meets all eight phases.
+     - caught by ``fill_races`` (drawn as mutant 27 this time)
+   * - top 97, ``fill_advance`` stuck at 1
+     - The same trials put a beat of an unread lattice behind every beat of the refill, so the following beat is never of the raced lattice.
+     - caught by ``fill_races``
+
+The earlier race trials load the raced lattice twice, one cycle apart, so a load that stops blocking one cycle early is hidden by the other. The new trials were first checked against scratch copies of the lattice store with the mutation in each of the eight ring slots, and every slot failed ``fill_races``. Of the two rays of the old trials, one misses when row 2 alone is new and the other when row 3 alone is new, so a diagonal ray from vertex (6, 1) to vertex (2, 2) serves the trials whose first beat holds those rows. Each trial's ray hits for either row of its first beat and for both.
+
+Tile 25 is left as a survivor. The inverted clock makes the gated register of lattice entry 2, row 1, capture at the falling edge, half a cycle early. Its data and its enable come from registers, so it captures the same row. The entry is read first in cycle 9 of its job and written last at the end of cycle 8, and the next job that writes it starts in cycle 48 or later, after the last read in cycle 47. No register therefore samples the row in the cycle in which it is written, and no legal input tells the mutant from the design. A tile bench that drives and checks a quarter cycle after the falling edge was also tried on it, and passed.
+
+Coverage
+--------
+
+Function-2 first gave 99.7% of lines (705 of 707) and 99.3% of branches (292 of 294) at the top. The report named two places::
+
+   rtl/common/sado_reset_sync.sv:32  sado_reset_sync  cond_then  assign reset_out_n = test_mode ? reset_in_n : stage_q[1];
+   rtl/top/sado_event_counter.sv:34  sado_event_counter  if  if (event_q && low_full_q) begin
+
+Both are reachable. The ``registers`` run now lets the credit stall count run across 2^16, and checks that the count rose by exactly the cycles between two reads, and it ends with a core reset in test mode, in which ``s_axi_aclk`` must keep running. Scratch copies of the top with the upper half of the counter never counting, and with the divider stopping in test mode, failed these checks::
+
+   BENCH FAIL cycle 67934: STALL_CREDIT rose by 136 in 65672 cycles across its upper half
+   BENCH FAIL cycle 68534: s_axi_aclk changed 1 times in a core reset in test mode
+
+The 65,600 extra cycles take about 3 s of the ``registers`` run, and the nine top runs take about 5 s together. With them the top reaches 100% of lines and branches, and no coverage exclusion is needed at either level. The tile bench took 38 s and the top bench 274 s in the sign-off command, almost all of it compiling, and mutants took 254 s at the tile and 950 s at the top.
+
+Function-52aeeb6
+----------------
+
+Run function-52aeeb6 ran ``signoff run --only lock,design,bench,mutants`` on a clean clone of commit 52aeeb6, with four threads for the top and three for the tile. Lock, design, bench and mutants passed at both levels. Mutants took 175 s at the tile and 630 s at the top. Tile mutants 17, 22, 23, 25 and 100 and top mutants 26 and 97 survived.

@@ -93,6 +93,10 @@ module sado_tile_tb;
   logic         last_res_valid;
   logic [63:0]  last_res_data;
 
+  // Result word of the last cycle, which must hold between results
+  logic [63:0]  last_out_data;
+  bit           out_data_known;
+
   task automatic fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     errors++;
@@ -133,6 +137,7 @@ module sado_tile_tb;
       if (job_out_valid || row_out_valid != 3'b0 || res_out_valid) begin
         fail("a valid output is high during reset");
       end
+      out_data_known = 1'b0;
       return;
     end
     if (job_out_valid !== (last_job_valid && last_job_target != 2'd0)) begin
@@ -152,6 +157,13 @@ module sado_tile_tb;
         fail($sformatf("passed lane %0d changed", lane + 1));
       end
     end
+
+    // Check that the result word holds between results
+    if (!res_out_valid && out_data_known && res_out_data !== last_out_data) begin
+      fail($sformatf("res_out_data changed from %h to %h while res_out_valid is low", last_out_data, res_out_data));
+    end
+    last_out_data = res_out_data;
+    out_data_known = 1'b1;
 
     // Check the result chain
     if (last_res_valid) begin

@@ -19,14 +19,16 @@ module sado_top_tb;
   localparam int MAX_JOBS = 2048;
   localparam int MAX_FILLS = 1024;
   localparam int MAX_PHASES = 64;
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WATCHDOG_CYCLES = 140000;
   localparam int WAIT_LIMIT = 4000;
+  localparam int COUNTER_HALF = 65536;
 
   // Record fields, as written by the case generator
   localparam int FLAG_DRAIN = 1;
   localparam int FLAG_PROBE = 2;
   localparam int FILL_FLAG_AFTER_DISPATCH = 1;
   localparam int RACE_TRIALS = 14;
+  localparam int SINGLE_LOAD_TRIALS = 32;
 
   // Register map
   localparam logic [7:0] CONTROL = 8'h00;
@@ -72,6 +74,7 @@ module sado_top_tb;
   logic [1:0]   s_axi_rresp;
   logic         s_axi_rvalid;
   logic         s_axi_rready = 1'b0;
+  logic         test_mode = 1'b0;
   logic [7:0]   scan_out;
 
   sado_top dut (
@@ -106,7 +109,7 @@ module sado_top_tb;
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'b0),
     .scan_out      (scan_out)
@@ -363,7 +366,7 @@ module sado_top_tb;
     if (core_running && cycle > core_release_cycle + 4 && s_axi_aclk == last_aclk) begin
       fail("s_axi_aclk does not toggle every clk cycle");
     end
-    if (!core_running && rst_n == 1'b0 && cycle >= core_reset_start + 3 && s_axi_aclk) begin
+    if (!core_running && !test_mode && rst_n == 1'b0 && cycle >= core_reset_start + 3 && s_axi_aclk) begin
       fail("s_axi_aclk runs during the core reset");
     end
     if (core_running && cycle == core_release_cycle + 4 && aclk_rise_cycle <= core_release_cycle) begin
@@ -871,20 +874,34 @@ module sado_top_tb;
     check_counters("after random gaps");
   endtask
 
-  // Refill a lattice while two jobs load it; the credits decide when they leave the queue
+  // Refill a lattice while two jobs load it, or while one job loads it and one loads another lattice; the credits
+  // decide when they leave the queue. The mixed phase RACE_TRIALS runs last.
   task automatic run_fill_races();
+    int number;
+    int jobs;
+
     credit_auto = 1'b0;
     power_up(0);
-    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+    for (int trial = 0; trial < RACE_TRIALS + SINGLE_LOAD_TRIALS; trial++) begin
+      number = trial < RACE_TRIALS ? trial : trial + 1;
       race_dispatch_cycle = WATCHDOG_CYCLES;
-      start_phase(trial);
+      start_phase(number);
       while (phase_jobs_accepted < 2) begin
         cycles(1);
       end
       cycles(12);
+
+      // Grant so that the bank phase of the raced load moves on by one from trial to trial, against the round robin,
+      // which moves on by the trial's jobs
+      if (trial >= RACE_TRIALS) begin
+        jobs = phase_job_end[number] - phase_job_first[number];
+        while ((cycle + (trial - RACE_TRIALS) * (jobs - 1)) % 8 != 0) begin
+          cycles(1);
+        end
+      end
       grant(2);
       race_dispatch_cycle = cycle + 2 + CREDIT_USE_CYCLES;
-      while (phase_fills_accepted < 8) begin
+      while (phase_fills_accepted < phase_fill_end[number] - phase_fill_first[number]) begin
         cycles(1);
       end
       grant(1);
@@ -1246,6 +1263,8 @@ module sado_top_tb;
     int          tile;
     int          mask;
     int          results_before;
+    int          aclk_edges;
+    logic        last_aclk_level;
 
     credit_auto = 1'b1;
     credit_delay_max = 2;
@@ -1378,6 +1397,12 @@ module sado_top_tb;
     if (difference != elapsed) begin
       fail($sformatf("STALL_CREDIT rose by %0d in %0d cycles without credits", difference, elapsed));
     end
+
+    // Let the credit stall count carry into its upper half
+    read_pair(STALL_CREDIT, COUNTER_HALF / 2 + 64, difference, elapsed);
+    if (difference != elapsed) begin
+      fail($sformatf("STALL_CREDIT rose by %0d in %0d cycles across its upper half", difference, elapsed));
+    end
     read_pair(STALL_TILE, 10, difference, elapsed);
     if (difference != 0) begin
       fail("STALL_TILE counts without credits");
@@ -1416,6 +1441,34 @@ module sado_top_tb;
       fail("STALL_FILL counts more cycles than passed");
     end
     check_counters("after the register tests");
+    check_idle_status(CREDIT_DEPTH_MAX);
+
+    // Reset the core in test mode, where the synchronizers pass rst_n and the divider keeps running
+    test_mode = 1'b1;
+    assert_core_reset();
+    aclk_edges = 0;
+    last_aclk_level = s_axi_aclk;
+    repeat (CORE_RESET_CYCLES) begin
+      cycles(1);
+      aclk_edges += int'(s_axi_aclk != last_aclk_level);
+      last_aclk_level = s_axi_aclk;
+    end
+    if (aclk_edges < CORE_RESET_CYCLES - 1) begin
+      fail($sformatf("s_axi_aclk changed %0d times in a core reset in test mode", aclk_edges));
+    end
+    release_core_reset();
+    while (!core_running && cycle < core_release_cycle + ready_rise_latency) begin
+      cycles(1);
+    end
+    if (!core_running) begin
+      fail("job_ready does not rise after a core reset in test mode");
+    end
+    $display("cycle %0d: core reset in test mode ends, job_ready rises %0d cycles after rst_n", cycle,
+             first_cycle - core_release_cycle);
+
+    // Return to functional mode
+    test_mode = 1'b0;
+    core_reset(CORE_RESET_CYCLES);
     check_idle_status(CREDIT_DEPTH_MAX);
   endtask
 

@@ -9,8 +9,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from sado_model import (FRACTION_BITS, ONE, Job, Trace, fill_beats, flat_lattice,  # noqa: E402
-                        lattice_from_function, pack_lattice, run_job, unpack_lattice)
+from sado_model import (CELL, CELL_BITS, FRACTION_BITS, ONE, Job, Trace, fill_beats, flat_lattice,  # noqa: E402
+                        clamp, lattice_from_function, pack_lattice, run_job, unpack_lattice)
 
 COMMAND = "python3 tests/gen_cases.py"
 
@@ -168,6 +168,96 @@ def tie_case(generator, coordinate, bit, level=None):
     assert trace.crossing == 1 and trace.quotients[0] == 1 << bit, (coordinate, bit, trace.quotients)
     assert product & (ONE - 1) == (1 << 19) + (1 << bit) and (product >> FRACTION_BITS) % 2 == 0
     return codes, ray
+
+
+def in_upper(point):
+    u_clamped, v_clamped = clamp(point.u, point.v)
+    return (u_clamped & (CELL - 1)) + (v_clamped & (CELL - 1)) >= CELL
+
+
+def edge_tie_case(generator, coordinate, bit, level):
+    """Return a lattice and a ray whose first secant product for u or v rounds up from 2^19 + 2^bit onto the
+    diagonal of a cell, so that rounding the other way changes the micro-triangle of the result."""
+    shift = FRACTION_BITS - bit
+    extra = generator.randrange(4)
+    difference = (1 << (19 - bit)) + 1 + (extra << (shift + 1))
+    codes = flat_lattice(level)
+
+    # Put the other coordinate inside a cell and the rounded point on the diagonal
+    near = generator.randrange(3)
+    far = generator.randrange(4 - near)
+    offset = generator.randrange(1, CELL)
+    other = (near << CELL_BITS) + offset
+    target = (far << CELL_BITS) + CELL - offset
+    start = target - (2 * extra + 1)
+    if coordinate == "u":
+        ray = (start, other, (level << 9) + 1, difference, 0, -(1 << shift))
+    else:
+        ray = (other, start, (level << 9) + 1, 0, difference, -(1 << shift))
+    trace = Trace()
+    run_job(codes, Job(0, 0, *ray), trace)
+    point = trace.points[-1]
+    assert trace.crossing == 1 and trace.quotients == [1 << bit, 0], (coordinate, bit, trace.quotients)
+    assert (point.u if coordinate == "u" else point.v) == target
+    assert in_upper(point), "the rounded point lies in an upper micro-triangle"
+    return codes, ray
+
+
+def quotient_edge_case(generator, level):
+    """Return a lattice and a ray whose first quotient is exactly 2a, from |f0| = a odd and |f0| + |f1| = 2^19, with
+    the first point just below the diagonal of a cell, so that the last quotient bit decides the micro-triangle."""
+    codes = flat_lattice(level)
+    magnitude = 2 * generator.randrange(1 << 16) + 1
+    row = generator.randrange(4)
+    column = generator.randrange(3)
+    offset = generator.randrange(1 << 16)
+    v = (row << CELL_BITS) + offset
+    target = (column << CELL_BITS) + CELL - 1 - offset
+    ray = (target - 4 * magnitude, v, (level << 9) - magnitude, 1 << 21, 0, 1 << 19)
+    trace = Trace()
+    run_job(codes, Job(0, 0, *ray), trace)
+    assert trace.crossing == 1 and trace.quotients[0] == 2 * magnitude, trace.quotients
+    assert trace.points[0].f == 0 and trace.points[-1].u == target
+    assert not in_upper(trace.points[-1]), "the first point lies just inside a lower micro-triangle"
+    return codes, ray
+
+
+# Ramp lattices (base, slope along i, slope along j) and rays whose second secant product of t lies within 2^16
+# of the rounding tie, with the rounded t on a step of the result field. They were found by a search with the model
+# and kept where a carry of the tile's carry-save sum decides that rounding.
+T_ROUNDING_CASES = [
+    ((1138, 87, 77), (796540, 130716, 1197870, -32981, -7119, -73385)),
+    ((1518, 28, 60), (239732, 717529, 1137349, 31603, 1474, -76240)),
+    ((956, 65, 47), (212077, 457023, 1253512, -7596, -32975, -68610)),
+    ((1316, 57, -8), (583518, 226621, 1193864, 15188, 26761, -69132)),
+    ((1330, -91, -78), (565084, 319112, 1052406, 31237, -11451, -83304)),
+    ((628, 81, -62), (99097, 173692, 1239134, 25845, -18406, -86852)),
+]
+
+
+def ramp_lattice(base, slope_i, slope_j):
+    return lattice_from_function(lambda i, j: min(max(base + slope_i * i + slope_j * j, 0), 2047))
+
+
+def t_rounding_case(lattice, ray):
+    codes = ramp_lattice(*lattice)
+    trace = Trace()
+    result = run_job(codes, Job(0, 0, *ray), trace)
+    end0, end1 = trace.brackets[1]
+    fraction = (trace.quotients[1] * (end1.t - end0.t)) & (ONE - 1)
+    distance = fraction - (1 << 19)
+    assert result.hit and abs(distance) <= 1 << 16, (lattice, ray, fraction)
+    assert trace.points[1].t % 128 == (0 if distance > 0 else 127), (lattice, ray, trace.points[1].t)
+    return codes, ray
+
+
+def directed_tile_cases(generator, level):
+    """Return the (lattice, ray) pairs whose results hang on one rounding or quotient bit, on a flat lattice at
+    one level where they can."""
+    cases = [edge_tie_case(generator, coordinate, bit, level) for coordinate in "uv" for bit in TIE_BITS]
+    cases += [quotient_edge_case(generator, level) for _ in range(4)]
+    cases += [t_rounding_case(lattice, ray) for lattice, ray in T_ROUNDING_CASES]
+    return cases
 
 
 def crossing_of(codes, ray):
@@ -392,6 +482,7 @@ def top_gaps(generator):
 
 
 RACE_TRIALS = 14
+SINGLE_LOAD_TRIALS = 32
 
 
 def race_lattices():
@@ -401,6 +492,11 @@ def race_lattices():
 def race_rays():
     """Sample the vertices (0, j) and (i, 1) at a height between the two lattices, so that a mix of them hits."""
     return [(0, 0, ONE // 2, 0, ONE // 16, 0), (0, ONE // 8, ONE // 2, ONE // 16, 0, 0)]
+
+
+def race_diagonal_ray():
+    """Run from vertex (6, 1) in row 2 to vertex (2, 2) in row 3 at a height between the two lattices."""
+    return (3 * ONE // 4, ONE // 8, ONE // 2, -(ONE // 16), ONE // 64, 0)
 
 
 def race_probe():
@@ -442,7 +538,48 @@ def top_fill_races(generator):
     # Mix loads of other lattices with fills
     scenario.start_phase(RACE_TRIALS)
     scenario.random_jobs(60, list(range(8)), gap_range=(0, 2))
+
+    # Refill a lattice while a single load reads it, with the beats of another lattice between its own
+    for trial in range(SINGLE_LOAD_TRIALS):
+        single_load_trial(scenario, generator, trial, old, new)
     return scenario
+
+
+def single_load_trial(scenario, generator, trial, old, new):
+    """Queue one job on the raced lattice and one on another, then refill the raced lattice starting with beat
+    trial / 8, each of its beats followed by a beat of a third lattice that no job reads. The bench moves the bank
+    phase of the load on by one from trial to trial, so that each first beat meets a load in all eight phases."""
+    scenario.start_phase(RACE_TRIALS + 1 + trial)
+    slot = 64 + trial
+    other = 96 + trial
+    spare = 128 + trial
+    first = trial // 8
+
+    # Pick the ray that a write of either row of the first beat, or of both, turns into a hit
+    mixes = [[2 * first], [2 * first + 1], [2 * first, 2 * first + 1]]
+    ray = next(ray for ray in race_rays() + [race_diagonal_ray()]
+               if all(run_job(mixed_lattice(old, new, rows), Job(0, 0, *ray)).hit for rows in mixes))
+
+    # Load the raced lattice and another one, and queue one job on each
+    other_codes = random_lattice(generator, "smooth")
+    scenario.fill(slot, old)
+    scenario.fill(other, other_codes)
+    scenario.job(slot, ray)
+    scenario.job(other, make_ray(generator, other_codes, "hit"))
+
+    # Interleave the refill with the beats of the spare lattice
+    spare_beats = fill_beats(spare, random_lattice(generator))
+    new_beats = fill_beats(slot, new)
+    for step in range(4):
+        quarter = (first + step) % 4
+        for index, (address, data) in enumerate([new_beats[quarter], spare_beats[step]]):
+            opening = step == 0 and index == 0
+            scenario.fills.append(fill_record(address, data, 2, 0, 0,
+                                              FILL_FLAG_AFTER_DISPATCH if opening else 0, scenario.phase))
+    scenario.phase_beats += 8
+
+    # Send a job in the cycle after the last beat; it must see the new lattice
+    scenario.job(slot, race_probe(), fills_needed=scenario.phase_beats, image=new)
 
 
 def top_credits(generator):
@@ -574,6 +711,11 @@ class TileScenario:
         self.images.append(codes)
         return len(self.images) - 1
 
+    def shared_image(self, codes):
+        if codes in self.images:
+            return self.images.index(codes)
+        return self.image(codes)
+
     def job(self, image, ray, gap):
         tag = self.tags.next()
         job = Job(tag, image, *ray)
@@ -607,6 +749,10 @@ def tile_scenario(name, generator, gaps):
         codes = scenario.images[image]
         category = generator.choices(CATEGORIES, weights=[30, 25, 10, 10, 5, 10, 10])[0]
         scenario.job(image, make_ray(generator, codes, category), gap)
+
+    # Append the directed cases, which leave the random ones above unchanged
+    for codes, ray in directed_tile_cases(generator, level=lattice[0]):
+        scenario.job(scenario.shared_image(codes), ray, gaps[-1])
     return scenario
 
 
