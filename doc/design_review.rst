@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R3
      - The top's utilization gave about 14% by one definition and about 77% by the sign-off command's, in a 440 x 220 um outline.
      - high
-     - Utilization counts every standard cell of the block and the SRAMs over the top's core, which gives about 405 x 203 um.
+     - Utilization counts every standard cell of the block and the SRAMs over the top's core, which gave about 405 x 203 um for the planned cell count. Sized again from the first synthesis, the outline is 555.12 x 277.56 um.
      - The floorplan check of ``make check-top`` on the placed top.
    * - R4
      - A fill row of a lattice is written into a bank while a lane loads that lattice, so the tile gets rows from two versions. A fill can also overtake a queued job.

@@ -282,7 +282,7 @@ The outline is a 2:1 rectangle with its long side east-west. The clock pin sits 
 Sizes
 ~~~~~
 
-The sizes follow from the cell counts, the macros and the utilization limits. The top's core takes the whole outline apart from a narrow pin ring, which these figures neglect. The average cell area of 0.17 um2 is the estimate behind every area below, and every size is set again at first synthesis.
+The sizes follow from the first synthesis, the macros and the utilization limits. The first cut of the plan assumed 26,000 cells of 0.17 um2 in a tile. The first synthesis gave 50,748 cells and 6,732 um2, so the tile and the top were sized again from that figure. The run records hold the measured cell areas behind these sizes, and the outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -291,32 +291,26 @@ The sizes follow from the cell counts, the macros and the utilization limits. Th
    * - Item
      - Size
      - Derivation
-   * - Cells
-     - 37,900 um2
-     - 8 tiles of 26,000 cells and 15,000 cells of the top's own, 223,000 cells of 0.17 um2.
-   * - Macros
-     - 6,320 um2
-     - 8 banks of 16.72 x 42.0 um and 3 queue macros of 8.36 x 28.0 um.
-   * - Top outline
-     - 405 x 203 um
-     - (37,900 + 6,320) / 0.54 = 82,000 um2 in a 2:1 outline.
    * - Tile
-     - 82 x 93 um
-     - 26,000 x 0.17 / 0.58 = 7,620 um2.
+     - 116.64 x 130.68 um
+     - 6,732 um2 of synthesized cells and about 710 um2 of scan flops fill 50.6% of the 114.48 x 128.52 um core, which leaves room for placement repair and the clock tree below the 58% limit.
    * - Hub
-     - 55 um, full height
-     - Two bank columns of 16.72 um and a dispatch column of about 17.5 um between them, with 1 um halos.
+     - 54.216 um, full height
+     - Two bank columns of 16.72 um and a dispatch column between them, with halos of about 3 um.
    * - Plain channels
-     - 4 um
+     - 6.048 um
      - Three channels between four tile columns. The limit is 12 um.
    * - Central channel
-     - 14 um
+     - 14.04 um
      - The least width that gives each row its clock taps and carries the trunk and power straps.
    * - East strip
-     - 10 um
+     - 14.04 um
      - Row merge, output registers and ``res_`` pins.
+   * - Top outline
+     - 555.12 x 277.56 um
+     - 2:1, from the hub, four tile columns, three plain channels and the east strip, and two tile rows, the central channel and 1.08 um margins.
 
-The width adds up as 55 + 4 x 82 + 3 x 4 + 10 = 405 um. The height adds up as 2 x 93 + 14 = 200 um, which leaves 1.5 um at the north and south edges. The hub also bounds the height from below. Its four banks of 42 um and the three queue macros of 28 um, stacked with 1 um halos, need about 202 um.
+The width adds up as 54.216 + 4 x 116.64 + 3 x 6.048 + 14.04 = 553.0 um, and the height as 2 x 130.68 + 14.04 = 275.4 um, with 1.08 um margins on each side. By the specification's definition of utilization (every standard cell of the block, tiles included, plus the SRAMs, over the top's core) the top measured 45.9% at placement in run trial-top-2, below its limit of 54%, because the tiles' own cores are only about half full.
 
 Hub
 ~~~
@@ -345,7 +339,7 @@ The tiles form two rows of four. The north row is placed in R0 and the south row
      - 240 (job bus, result chain, scan)
      - 444
 
-The M4 pins use every sixth track (0.288 um) and the M6 pins every fifth track (0.32 um). Each layer's pins then span less than 80 um of the 93 um edge. The clock pin sits at the middle of the edge that faces the central channel.
+The side pins alternate between M4 and M6 and are spread evenly along the 130.68 um edge, 4 um clear of each corner. The clock pin sits at the middle of the edge that faces the central channel.
 
 Clock tree
 ~~~~~~~~~~
