@@ -59,6 +59,7 @@ PLACE_FLOW = flow/common/supplies.tcl
 
 # Tile
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-abstract tile-cts check-tile
+.PHONY: tile-grt tile-route tile-final tile-views
 
 tile-synth:
 	$(call stage,tile,synth,,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.mk constraints/tile_func.sdc,\
@@ -77,8 +78,31 @@ tile-place: tile-global-place
 		$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 tile-cts: tile-place
-	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl,\
+	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl flow/tile/scan.tcl flow/common/scan_stitch.tcl,\
 		$(call orfs,tile) do-cts)
+
+tile-grt: tile-cts
+	$(call stage,tile,grt,cts,,\
+		$(call orfs,tile) do-5_1_grt)
+
+tile-route: tile-grt
+	$(call stage,tile,route,grt,,\
+		$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+tile-final: tile-route
+	$(call stage,tile,final,route,,\
+		$(call orfs,tile) do-finish do-gds)
+
+# Write the routed views and parasitics, one corner a session
+TILE_VIEWS_DIR = $(BUILD_ROOT)/tile/views
+tile_view = $(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	VIEW_CORNER=$(1) VIEWS_DIR=$(TILE_VIEWS_DIR)
+
+tile-views: tile-final
+	$(call stage,tile,views,final,flow/common/views.tcl constraints/tile_func.sdc constraints/tile_shift.sdc,\
+		rm -rf $(TILE_VIEWS_DIR) && mkdir -p $(TILE_VIEWS_DIR) && \
+		$(call tile_view,slow) && $(call tile_view,typical) && $(call tile_view,fast) && \
+		cp constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR))
 
 # Write each corner's view in a session of its own, since a session with both corners gives every view the slow clock to output
 tile-abstract: tile-place
@@ -92,11 +116,22 @@ check-tile: tile-place
 	$(call check_constraints,tile,3_place,shift)
 
 # Top
-.PHONY: top-synth top-floorplan top-global-place top-place check-top
+.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds check-top
 
-TOP_VIEWS = $(BUILD_ROOT)/tile/stamps/abstract
+# Model the tile from its clock tree stage until its routed sign-off views exist, one corner a session
+# Figures of the top that rest on this model are estimates: it has the tile's clock insertion before routing.
+TOP_TILE_VIEWS = $(BUILD_ROOT)/top/tile_views
+TOP_VIEWS = $(wildcard $(BUILD_ROOT)/tile/views/sado_tile*) $(BUILD_ROOT)/top/stamps/tile-views
+top_tile_view = $(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$(1) \
+	CORNERS=$(1) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	LOG_DIR=$(BUILD_ROOT)/top/logs REPORTS_DIR=$(BUILD_ROOT)/top/reports OBJECTS_DIR=$(BUILD_ROOT)/top/objects/tile
 
-top-synth: tile-abstract
+top-tile-views:
+	$(call stage,top,tile-views,,flow/top/tile_views.tcl $(BUILD_ROOT)/tile/stamps/cts,\
+		mkdir -p $(TOP_TILE_VIEWS) $(BUILD_ROOT)/top/objects/tile && \
+		$(call top_tile_view,slow) && $(call top_tile_view,typical) && $(call top_tile_view,fast))
+
+top-synth: top-tile-views
 	$(call stage,top,synth,,$(TOP_RTL) $(TOP_VIEWS) flow/top/config.mk flow/top/synth.mk constraints/top_func.sdc,\
 		$(call orfs,top) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -105,12 +140,34 @@ top-floorplan: top-synth
 		cp constraints/top_func.sdc $(BUILD_ROOT)/top/1_synth.sdc && $(call orfs,top) do-floorplan)
 
 top-global-place: top-floorplan
-	$(call stage,top,global-place,floorplan,flow/top/place.mk $(PLACE_FLOW),\
+	$(call stage,top,global-place,floorplan,flow/top/place.mk flow/top/place.tcl flow/top/scan_stitch.tcl $(PLACE_FLOW),\
 		$(call orfs,top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 top-place: top-global-place
 	$(call stage,top,place,global-place,flow/top/place.mk $(PLACE_FLOW),\
 		$(call orfs,top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+top-cts: top-place
+	$(call stage,top,cts,place,flow/top/clock.mk flow/top/clock_prepare.tcl flow/top/clock.tcl constraints/top_func.sdc,\
+		$(call orfs,top) do-cts)
+
+top-global-route: top-cts
+	$(call stage,top,global-route,cts,flow/top/route.mk,\
+		$(call orfs,top) do-5_1_grt)
+
+top-route: top-global-route
+	$(call stage,top,route,global-route,flow/top/route.mk,\
+		$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call stage,top,final,route,flow/top/route.mk flow/top/final.tcl flow/top/final_timing.tcl,\
+		$(call orfs,top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# Merge the tile's layout, and stop when it is missing, since a top without it passes no layout check
+top-gds: top-final
+	$(call stage,top,gds,final,$(BUILD_ROOT)/tile/6_final.gds,\
+		test -f $(BUILD_ROOT)/tile/6_final.gds || { echo "top gds: no tile layout in $(BUILD_ROOT)/tile/6_final.gds"; exit 1; } && \
+		$(call orfs,top) do-gds)
 
 check-top: top-place
 	$(call check_floorplan,top,3_place)
@@ -127,7 +184,9 @@ ci-flow: tile-global-place
 .PHONY: help
 help:
 	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-abstract tile-cts check-tile"
-	@echo "         top-synth top-floorplan top-global-place top-place check-top ci-flow"
+	@echo "         tile-grt tile-route tile-final tile-views"
+	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds"
+	@echo "         check-top ci-flow"
 	@echo "Settings: BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)"
 
 # Project tests

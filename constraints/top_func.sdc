@@ -57,3 +57,9 @@ set_output_delay -clock s_axi_aclk -min 0 $axi_outputs
 # stay clear for two more aclk cycles (assertion handshake_clear_at_release in the AXI slave), so its rising edge
 # never reaches these outputs. Timed as a path, it would have no time at all: 909 ps in and 909 ps out of 1818 ps.
 set_false_path -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+
+# Take no setup timing on the scan data ports in this mode
+# With scan_en held low no flop takes its scan input, so scan_in and scan_out carry no functional data here.
+# The shift constraints time the same paths at 10 ns, and hold stays timed in both modes.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -1,5 +1,18 @@
 # Tile clock tree settings
 
+# Stitch the scan chains ahead of the tree, so that the tree and its repair see the final scan loads
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tile/scan.tcl
+export SCAN_CHAINS = 4
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/$(DESIGN_NAME)_scan_chains.json
+
+# Build the tree from one strong buffer
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Keep hold slack from the tree on, for the top's flat timing, which reads hold inside a block a few ps worse
+export HOLD_SLACK_MARGIN = 15
+
 # Read the constraints again once the tree is built, so that port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tile/clock.tcl

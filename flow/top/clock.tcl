@@ -1,12 +1,319 @@
 # Top clock tree hook
 
+set clock_block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_pin_point { pin } {
+  set box [$pin getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc db_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find the latency of a pin at the slow corner in ps, midway between early and late as sign-off counts it
+proc pin_latency { iterm } {
+  set pin [get_pins [db_pin_name $iterm]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set value 0.0
+  dict for {clock corners} $found {
+    set value [expr { max($value, [dict get $corners slow] * 1e12) }]
+  }
+  return $value
+}
+
+proc mean_latency { iterms } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [pin_latency $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+# Collect the flop clock pins below a net, through buffers but not through clock gates
+proc flop_pins_below { net } {
+  set pins {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      } elseif { [regexp {^(SDFH|DFF)} $master] } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Delay the clock into some pins by a chain of buffers beside them until the group reaches the target
+# The group's latency comes from the script given, in ps. The first buffer gives the step for the rest.
+set ::delay_index 0
+proc delay_group { label load_pins latency_script target } {
+  set block [ord::get_db_block]
+  set latency [uplevel 1 $latency_script]
+  set start $latency
+  set count 0
+  set step 0.0
+  while { $target - $latency > 0.5 * max($step, 10.0) && $count < 60 } {
+    set location [[[lindex $load_pins 0] getInst] getLocation]
+    set repeat [expr { $step > 0 ? min(60 - $count, max(1, int(($target - $latency) / $step + 0.5))) : 1 }]
+    for { set i 0 } { $i < $repeat } { incr i } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_delay_$::delay_index]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      place_in_rows [list $buffer]
+      [$buffer findITerm A] connect [[lindex $load_pins 0] getNet]
+      set net [odb::dbNet_create $block clock_delay_$::delay_index]
+      [$buffer findITerm Y] connect $net
+      foreach iterm $load_pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr ::delay_index
+      incr count
+    }
+    estimate_parasitics -placement
+    set before $latency
+    set latency [uplevel 1 $latency_script]
+    if { $step == 0.0 } {
+      set step [expr { $latency - $before }]
+      if { $step < 1.0 } {
+        utl::error FLW 9402 "A delay buffer moved $label by [format %.1f $step] ps"
+      }
+    }
+  }
+  puts [format "Clock tree: %-22s %6.1f ps, %2d delay buffers, now %6.1f ps against %6.1f ps" \
+    $label $start $count $latency $target]
+  return $latency
+}
+
+# Find the trunk net whose buffer lies nearest to a point
+proc nearest_trunk_net { x y } {
+  set block [ord::get_db_block]
+  set nearest ""
+  foreach entry [lrange $::trunk_nets 1 end] {
+    set net [$block findNet [lindex $entry 1]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] buffer_x buffer_y
+      }
+    }
+    set distance [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
+# Drive a set of clock pins from a buffer at their middle, fed from a net, with a small buffer beside each pin
+proc clock_cluster { name feed iterms } {
+  set block [ord::get_db_block]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x_sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr y_sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)] clock_cluster_$name]
+  $driver setLocation [expr { $x_sum / [llength $iterms] }] [expr { $y_sum / [llength $iterms] }]
+  $driver setPlacementStatus PLACED
+  place_in_rows [list $driver]
+  [$driver findITerm A] connect $feed
+  set cluster_net [odb::dbNet_create $block clock_cluster_$name]
+  [$driver findITerm Y] connect $cluster_net
+  set index 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clock_leaf_${name}_$index]
+    $leaf setLocation [$box xMin] [$box yMin]
+    $leaf setPlacementStatus PLACED
+    place_in_rows [list $leaf]
+    [$leaf findITerm A] connect $cluster_net
+    set net [odb::dbNet_create $block clock_leaf_${name}_$index]
+    [$leaf findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+  }
+  return [$driver findITerm A]
+}
+
+# Hang the SRAMs in clusters on the trunk: each column of lattice banks, and the job queue
+set tile_pins {}
+set sram_groups [dict create]
+foreach entry $::held_clock_pins {
+  lassign $entry master inst_name pin root_name
+  set iterm [[$clock_block findInst $inst_name] findITerm $pin]
+  if { $master eq "sado_tile" } {
+    lappend tile_pins $iterm
+  } elseif { $master eq "fakeregfile_64x64" } {
+    dict lappend sram_groups queue $iterm
+  } else {
+    dict lappend sram_groups bank_[[$iterm getInst] getOrient] $iterm
+  }
+}
+set sram_clusters {}
+dict for {name iterms} $sram_groups {
+  set box [[lindex $iterms 0] getBBox]
+  set input [clock_cluster $name [nearest_trunk_net [$box xMin] [$box yMin]] $iterms]
+  lappend sram_clusters [list $name $input $iterms]
+}
+puts "Clock tree: [llength $sram_clusters] SRAM clusters for [expr { [llength $::held_clock_pins] - [llength $tile_pins] }] SRAM clock pins"
+
+# Give each tile column a tap on the trunk, driving the clock pins of its north and south tile
+set tile_columns [dict create]
+foreach iterm $tile_pins {
+  set box [$iterm getBBox]
+  dict lappend tile_columns [expr { ([$box xMin] + [$box xMax]) / 2 }] $iterm
+}
+set channel_y [lindex [[$clock_block findInst clock_tap_east] getLocation] 1]
+set tile_taps {}
+dict for {x iterms} $tile_columns {
+  set feed ""
+  foreach entry $::trunk_nets {
+    if { [lindex $entry 0] <= $x } {
+      set feed [$clock_block findNet [lindex $entry 1]]
+    }
+  }
+  set tap [odb::dbInst_create $clock_block [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)] clock_tap_tile_$x]
+  $tap setLocation $x $channel_y
+  $tap setPlacementStatus PLACED
+  place_in_rows [list $tap]
+  [$tap findITerm A] connect $feed
+  set net [odb::dbNet_create $clock_block clock_tile_$x]
+  [$tap findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend tile_taps [list [$tap findITerm A] $iterms]
+}
+estimate_parasitics -placement
+
+# Read the tile's own insertion from its slow view, as the tree builder does
+set liberty_file [open $::env(TILE_SLOW_LIBERTY)]
+set liberty [read $liberty_file]
+close $liberty_file
+if { ![regexp {time_unit\s*:\s*"1ps"} $liberty] ||
+     ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
+       $liberty -> insertion_rise insertion_fall] } {
+  utl::error FLW 9401 "No clock insertion in ps in $::env(TILE_SLOW_LIBERTY)"
+}
+set tile_insertion [expr { ($insertion_rise + $insertion_fall) / 2 }]
+
+# Sort the hub's flops into the free tree and one group for each clock gate
+set hub_net [$clock_block findNet clock_hub]
+set hub_free {}
+set hub_roots {}
+foreach iterm [$hub_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    set below [expr { $output eq "NULL" ? {} : [flop_pins_below $output] }]
+    if { [llength $below] } {
+      lappend hub_free {*}$below
+      lappend hub_roots $iterm
+    }
+  }
+}
+set gates {}
+foreach inst [$clock_block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates [list [$inst findITerm CLK] [flop_pins_below [[$inst findITerm GCLK] getNet]]]
+  }
+}
+set east_pins [flop_pins_below [$clock_block findNet clock_east]]
+set aclk_root [[[$clock_block findInst u_aclk_buffer.u_buffer] findITerm Y] getNet]
+set aclk_pins [flop_pins_below $aclk_root]
+
+# Balance the hub's free tree against its gated branches
+set gated_latest 0.0
+foreach gate $gates {
+  set gated_latest [expr { max($gated_latest, [mean_latency [lindex $gate 1]]) }]
+}
+delay_group "hub free tree" $hub_roots {mean_latency $hub_free} $gated_latest
+foreach gate $gates {
+  delay_group "[[[lindex $gate 0] getInst] getName]" [list [lindex $gate 0]] {mean_latency [lindex $gate 1]} $gated_latest
+}
+
+# Balance every branch to the latest of the hub, the east strip and the tiles' flops
+set hub_all [concat $hub_free {*}[lmap gate $gates { lindex $gate 1 }]]
+set target [expr { max([mean_latency $hub_all], [mean_latency $east_pins]) }]
+foreach tap $tile_taps {
+  set target [expr { max($target, [mean_latency [lindex $tap 1]] + $tile_insertion) }]
+}
+puts [format "Clock tree: balancing to %.1f ps, tiles counted with %.1f ps of their own" $target $tile_insertion]
+delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_all} $target
+delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $target
+foreach tap $tile_taps {
+  lassign $tap input iterms
+  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $target
+}
+
+foreach cluster $sram_clusters {
+  lassign $cluster name input iterms
+  delay_group "SRAM $name" [list $input] {mean_latency $iterms} $target
+}
+
+# Clock the divider from the trunk's first net, delayed so that aclk reaches its flops with the clk flops
+set divider [[$clock_block findInst {aclk_q$_DFF_P_}] findITerm CLK]
+$divider disconnect
+$divider connect [$clock_block findNet [lindex $::trunk_nets 1 1]]
+estimate_parasitics -placement
+delay_group "divider" [list $divider] {mean_latency $aclk_pins} $target
+
+# Drive the forwarded clock port from a buffer by the port, delayed to the aclk flops
+# The AXI budgets count from this port, so it must switch with the registers that meet them.
+set forward_port [$clock_block findBTerm s_axi_aclk]
+$forward_port disconnect
+set forward [odb::dbInst_create $clock_block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clock_forward]
+lassign [clock_pin_point $forward_port] port_x port_y
+$forward setLocation $port_x $port_y
+$forward setPlacementStatus PLACED
+place_in_rows [list $forward]
+[$forward findITerm A] connect $aclk_root
+set forward_net [odb::dbNet_create $clock_block clock_forward]
+[$forward findITerm Y] connect $forward_net
+$forward_port connect $forward_net
+estimate_parasitics -placement
+set aclk_mean [mean_latency $aclk_pins]
+delay_group "forwarded clock" [list [$forward findITerm A]] {mean_latency [list [$forward findITerm Y]]} $aclk_mean
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 
+# Leave hold between clk and aclk to sign-off
+# With both corners in one session, aclk carries the slow corner's latency up to the divider at the fast corner
+# too (969 ps against 445 ps for clk), so repair would pad about a hundred crossings that sign-off, timing one
+# corner at a time, finds met. This exception stays in the flow's constraints and is not in the committed ones.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_latency -include_internal_latency
+report_clock_skew -include_internal_latency
+
 # Repair timing and legalize
-repair_timing_helper
-detailed_placement
+# Hold wants about 4,000 buffers, mostly on the job and fill inputs and the SRAM write data, more than the
+# default share of new buffers allows. They crowd the hub's rows, so they may move farther than by default.
+repair_timing_helper -max_buffer_percent 60
+detailed_placement -max_displacement {1000 200}
 
 # Connect supplies of new buffers
 global_connect

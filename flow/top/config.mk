@@ -16,7 +16,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/top_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export TILE_VIEWS = $(BUILD_ROOT)/tile
+# The tile's views are its routed sign-off views once they exist, and until then a model of its clock tree stage.
+export TILE_VIEWS = $(if $(wildcard $(BUILD_ROOT)/tile/views/sado_tile_slow.lib),$(BUILD_ROOT)/tile/views,$(BUILD_ROOT)/top/tile_views)
 export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	$(TILE_VIEWS)/sado_tile.lef

@@ -34,6 +34,57 @@ if { [dict size $tiles] != 8 || [llength $banks] != 8 || [llength $queues] != 3 
   utl::error FLW 9202 "Expected 8 tiles, 8 banks and 3 queue macros, found [dict size $tiles], [llength $banks] and [llength $queues]"
 }
 
+# Find how far a pin's centre at height y lies from the nearest routing track of its layer, in dbu
+proc track_error { layer y } {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count step
+  set phase [expr { ($y - $origin) % $step }]
+  return [expr { min($phase, $step - $phase) }]
+}
+
+# Move a tile by less than one track pattern so that its M4 and M6 edge pins meet the top's tracks
+# Placed as planned, every M4 pin lay half a track off, and the router found no access to one of them
+# (DRT-0073). A mirrored tile cannot have both layers centred, so M4 comes first.
+proc track_aligned_y { master y orient low high } {
+  set height [$master getHeight]
+  set pins {}
+  foreach layer_name {M4 M6} {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [[$box getTechLayer] getName] eq $layer_name && [$box xMin] == 0 } {
+            lappend pins [list [$box getTechLayer] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+            break
+          }
+        }
+        if { [llength $pins] && [[lindex $pins end 0] getName] eq $layer_name } {
+          break
+        }
+      }
+    }
+  }
+  set best ""
+  for { set shift -192 } { $shift <= 192 } { incr shift 4 } {
+    set candidate [expr { $y + $shift }]
+    if { $candidate < $low || $candidate + $height > $high } {
+      continue
+    }
+    set cost 0
+    set weight 1000
+    foreach pin $pins {
+      lassign $pin layer center
+      set absolute [expr { $orient eq "MX" ? $candidate + $height - $center : $candidate + $center }]
+      incr cost [expr { $weight * [track_error $layer $absolute] }]
+      set weight 1
+    }
+    if { $best eq "" || $cost < $best_cost || ($cost == $best_cost && abs($shift) < abs($best - $y)) } {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # Place the tile array east of the hub
 # The north row stays in R0 and the south row is mirrored (MX), so that both rows face the central channel
 # with their clock, reset and scan pins.
@@ -44,10 +95,14 @@ set array_left [expr { $core_left + $::env(HUB_WIDTH) }]
 dict for {index inst} $tiles {
   set column [expr { $index % 4 }]
   set x [expr { $array_left + $column * ($tile_width + $::env(PLAIN_CHANNEL)) }]
+  set low [$core yMin]
+  set high [$core yMax]
   if { $index < 4 } {
-    place_macro $inst $x [expr { $core_top - $tile_height }] R0
+    set y [track_aligned_y $tile_master [ord::microns_to_dbu [expr { $core_top - $tile_height }]] R0 $low $high]
+    place_macro $inst $x [ord::dbu_to_microns $y] R0
   } else {
-    place_macro $inst $x $core_bottom MX
+    set y [track_aligned_y $tile_master [ord::microns_to_dbu $core_bottom] MX $low $high]
+    place_macro $inst $x [ord::dbu_to_microns $y] MX
   }
 }
 

@@ -4,7 +4,12 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# Connect supplies of the cells that each step adds
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
+# Connect supplies of the cells that each step adds, and stitch the scan chains once the flops have places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
+
+# Stitch the top's flops behind the tile chains, counting a tile chain from the tile's own database
+export SCAN_TILE_ODB = $(BUILD_ROOT)/tile/3_place.odb
+export SCAN_TILE_CHAINS = 4
+export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.tsv
