@@ -74,7 +74,7 @@ tile-global-place: tile-floorplan
 		$(call orfs,tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 tile-place: tile-global-place
-	$(call stage,tile,place,global-place,flow/tile/place.mk $(PLACE_FLOW),\
+	$(call stage,tile,place,global-place,flow/tile/place.mk flow/tile/clone.tcl $(PLACE_FLOW),\
 		$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 tile-cts: tile-place
