@@ -137,12 +137,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous $inst
   }
+
+  # Drive scan_out through a buffer of its own beside the last flop, as the flow buffers every other port
   set old_net [$out_port getNet]
   if { $old_net ne "NULL" } {
     $out_port disconnect
     remove_dead_net $old_net
   }
-  $out_port connect $source
+  set port_net [odb::dbNet_create $stitch_block [$out_port getName]]
+  $out_port connect $port_net
+  set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+  set buffer [odb::dbInst_create $stitch_block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
   puts "Scan stitch: chain $chain has [llength [lindex $chains $chain]] flops"
 }
 set microns [$stitch_block getDbUnitsPerMicron]

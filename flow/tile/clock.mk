@@ -6,12 +6,16 @@ export SCAN_CHAINS = 4
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/$(DESIGN_NAME)_scan_chains.json
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Build the tree from one strong buffer
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Keep hold slack from the tree on, for the top's flat timing, which reads hold inside a block a few ps worse
+# Keep slack from the tree on
+# Hold margin covers the top's flat timing, which reads hold inside a block a few ps worse. Setup margin
+# covers the wire estimate after global routing, which was 4 ps short of extraction on the divider's quotient nets.
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 
 # Read the constraints again once the tree is built, so that port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
