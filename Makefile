@@ -126,7 +126,7 @@ top_tile_view = $(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/tile_v
 	CORNERS=$(1) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	LOG_DIR=$(BUILD_ROOT)/top/logs REPORTS_DIR=$(BUILD_ROOT)/top/reports OBJECTS_DIR=$(BUILD_ROOT)/top/objects/tile
 
-top-tile-views:
+top-tile-views: tile-cts
 	$(call stage,top,tile-views,,flow/top/tile_views.tcl $(BUILD_ROOT)/tile/stamps/cts,\
 		mkdir -p $(TOP_TILE_VIEWS) $(BUILD_ROOT)/top/objects/tile && \
 		$(call top_tile_view,slow) && $(call top_tile_view,typical) && $(call top_tile_view,fast))
@@ -186,7 +186,7 @@ help:
 	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-abstract tile-cts check-tile"
 	@echo "         tile-grt tile-route tile-final tile-views"
 	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds"
-	@echo "         check-top ci-flow"
+	@echo "         check-top ci-flow signoff check-own four-state scan-shift pictures"
 	@echo "Settings: BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)"
 
 # Project tests
@@ -198,10 +198,26 @@ test:
 .PHONY: pictures
 pictures:
 	mkdir -p $(BUILD_ROOT)/pictures runs/pictures
-	PICTURE_ODB=$(BUILD_ROOT)/tile/3_place.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/tile.def openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/tile.def --png runs/pictures/tile_place.png --width 420
-	PICTURE_ODB=$(BUILD_ROOT)/top/3_place.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/sado_tile.lef --png runs/pictures/top_place.png --width 800
+	PICTURE_ODB=$(BUILD_ROOT)/tile/6_final.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/tile.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/tile.def --png runs/pictures/tile_route.png --width 420
+	PICTURE_ODB=$(BUILD_ROOT)/top/4_cts.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/views/sado_tile.lef --png runs/pictures/top_cts.png --width 800
+
+# Sign-off
+# Build both levels to GDS, run the sign-off command on each, then the own checks, and fail at the end if any step failed.
+# The tile's run goes to build/signoff/tile, where the top's levels check looks for it.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-views NUM_CORES=$(NUM_CORES) || status=1; \
+	signoff run signoff/tile.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory top-gds NUM_CORES=$(NUM_CORES) || status=1; \
+	signoff run signoff/top.toml -j $(NUM_CORES) || status=1; \
+	for check in check-own four-state scan-shift; do \
+		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || status=1; \
+	done; \
+	echo "signoff: finished with status $$status"; \
+	exit $$status
 
 # Own checks
 # Flat timing across the hierarchy, clock insertion and skew, the tile's stage timing and its register fanout.

@@ -315,7 +315,7 @@ The width adds up as 54.216 + 4 x 116.64 + 3 x 6.048 + 14.04 = 553.0 um, and the
 Hub
 ~~~
 
-The hub holds the ``job_`` and ``fill_`` pins, the three queue macros side by side at its north end and two columns of four lattice banks below them. Because the bank pins are all on one long edge, the west column is mirrored and both columns face the dispatch column between them. The dispatch column holds the fill buffer, the dispatcher and the barrel rotation, and the AXI slave and the divider sit at its south end next to the clock pin. The top's own logic fills the free area of the hub at about two thirds.
+The hub holds the ``job_`` and ``fill_`` pins, two columns of four lattice banks at its north end and the three queue macros side by side below them. Because the bank pins are all on one long edge, the west column is mirrored and both columns face the dispatch column between them. The dispatch column holds the fill buffer, the dispatcher and the barrel rotation, and the AXI slave and the divider sit at its south end next to the clock pin. The top's own logic fills the free area of the hub at about two thirds.
 
 Tile array
 ~~~~~~~~~~

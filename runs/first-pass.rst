@@ -119,6 +119,23 @@ The top's tree starts from a trunk of buffers 100 um apart along the central cha
 * Global route of top-grt-3 failed in pin access on ``job_in_data[101]`` of tiles 0 and 4. The tile's west M4 pins sat half a track off the top's M4 grid, and a mirrored tile cannot put both its M4 and M6 pins on the top's tracks. The top moves the tiles by up to 0.12 um as a workaround. The fix belongs in the tile's pin script.
 * Global route of top-grt-5 was still removing overflow where the hub's lane wires enter tiles 0 and 4 when the runs stopped, after more than 40 minutes. It did not reach detailed routing.
 
+Sign-off of the routed tile (signoff-tile-1)
+--------------------------------------------
+
+``signoff run signoff/tile.toml -j 4`` ran whole on the database of tile-pass-1 in 31 minutes::
+
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.003981 ns (at least 0), u_secant_unit.u_divider.out_quotient[10]$_DFFE_PP_/QN to ...
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for tile: run once with --record, and commit it
+   SIGNOFF FAIL tile (not signed off): 24 passed; failed: structure, slack, electrical, record
+
+Equivalence, RTL comparison, gate-level simulation, bench, coverage, mutants, crossings, DRC, LVS, grid, IR (0.18% on VDD, 0.15% on VSS against 0.5%), power (18.6 mW), clocks, corners, parasitics and the constraint checks passed. Hold at FF is +10.8 ps. The tile has no reset synchronizer or divider, so its ``test_mode`` port is unread. It is now listed under ``[[allow]]`` with that reason, and ``--only structure`` then passed. The scan output buffers and a setup margin of 20 ps were added to the flow after this run, and the next whole run, of the rebuilt tile with register clones, is to record its figures.
+
 Not run in this pass
 --------------------
 

@@ -68,6 +68,106 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - 11,437 cells of its own, 15,540 placed, 45.9% by the specification's definition
+   * - trial-top-3
+     - 93580f2
+     - top
+     - detailed placement
+     - -16.3
+     - -16.3
+     - -7.7 (flow, both corners)
+     - 
+     - 
+     - 13,132 placed cells, 6.3% SLVT
+   * - tile-pass-1
+     - a814ceb
+     - tile
+     - routed, GDS, views
+     - -3.98 (extracted)
+     - -3.98
+     - +11.43 (fast, extracted)
+     - 0
+     - 0
+     - 7,996 um2, 54.3%
+   * - tile-clone-1
+     - d39c2dd
+     - tile
+     - global route
+     - -12.1
+     - -687
+     - +2.9 (flow, both corners)
+     - 0
+     - 
+     - 8,459 um2, 57%, 960 clones
+   * - top-grt-1
+     - a814ceb (earlier state of the top flow)
+     - top
+     - clock tree failed
+     - -13.2 (placement)
+     - -13.2
+     - -7.2 (flow, both corners)
+     - 
+     - 
+     - legalization failed after 1,467 hold buffers
+   * - top-grt-2
+     - a814ceb (earlier state of the top flow)
+     - top
+     - clock tree failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hold repair stopped at its buffer limit after 3,867 buffers
+   * - top-grt-3
+     - a814ceb (earlier state of the top flow)
+     - top
+     - clock tree; global route failed in pin access
+     - -78.6
+     - -1,560
+     - -511 AXI (flow, both corners)
+     - 
+     - 
+     - 19,457 cells, 130,804 um2, 4.7% SLVT, 45.8%
+   * - top-grt-4
+     - a814ceb (earlier state of the top flow)
+     - top
+     - floorplan failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the macro placer put no mirrored tile with both M4 and M6 pins on tracks
+   * - top-grt-5
+     - a814ceb
+     - top
+     - global route, not converged
+     - -45.3 (after the tree)
+     - 
+     - 5,859 hold buffers
+     - not cleared
+     - 
+     - 13,089 cells before repair
+   * - signoff-tile-1
+     - tile-pass-1 at a814ceb
+     - tile
+     - signoff run, whole
+     - -3.98
+     - -3.98
+     - +10.8 (FF)
+     - 
+     - 
+     - see runs/first-pass.rst
+   * - scan-shift-2
+     - tile-pass-1
+     - tile
+     - scan shift simulation (routed netlist)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 4 chains of 1818 flops
    * - bench-4d3ecc5
      - 4d3ecc5
      - tile, top
@@ -136,3 +236,4 @@ Records
 * `Early checks <early-checks.rst>`_ covers early-1.
 * `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6 and function-2.
 * `Reset and scan simulations <reset-and-scan-simulations.rst>`_ covers four-state-1 and scan-shift-1.
+* `First pass <first-pass.rst>`_ covers trial-top-3, tile-pass-1, tile-clone-1, top-grt-1 to top-grt-5, signoff-tile-1 and scan-shift-2.

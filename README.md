@@ -2,28 +2,32 @@
 
 Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core. Traversal sends it one 176-bit job for each ray and base triangle. The block marches the ray through the triangle's height shell in 16 samples, picks the first sign change against the displaced surface, refines the crossing with two secant steps and returns a 64-bit result. Eight identical tiles (`sado_tile`) do the arithmetic, and the top (`sado_top`) holds 256 lattices in eight 256x64 banks, a 64-entry job queue in three 64x64 register files, the dispatcher, the lattice rotation and an AXI4-Lite register file on a divided clock. Both levels are hardened on ASAP7 for 909 ps (1.1 GHz) at the slow corner.
 
-![Top placement: hub with banks and queue macros on the west, 2 x 4 tiles, east strip](runs/pictures/top_place.png)
+![Top after the clock tree: hub with banks and queue macros on the west, 2 x 4 tiles, east strip](runs/pictures/top_cts.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels are placed on their floorplans, nothing is routed yet, and setup timing at the slow corner is not met. The table below says what has been measured and what has not.
+The design is **not signed off**. The tile is routed and has been through a whole run of the sign-off command (run signoff-tile-1), which ended in SIGNOFF FAIL on a setup miss of 3.98 ps, missing scan output buffers and a missing record row. The top is placed, stitched and clocked, but its global route did not converge, so it has no routed database, no GDS and no sign-off run. The table below says what has been measured and what has not. Figures of the top rest on a timing model of the tile and on estimated parasitics.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile +42.1 ps at placement (estimated parasitics, ideal clock); top -199.6 ps at placement, 6 failing endpoints | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
-| AXI clock | 1818 ps, divided and synchronous | divider in RTL; timed in the func SDC | constraints/top_func.sdc |
-| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max) | signoff bench, tile, 4d3ecc5 |
-| block latency without contention | at most 108 cycles | 81 cycles | signoff bench, top, 4d3ecc5 |
-| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | signoff bench, top, 4d3ecc5 |
-| cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 50,748 synthesized, 57,377 placed | trial-tile-3, 52aeeb6 |
-| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 11,437 synthesized, 15,540 placed | trial-top-2, 7d6a373 + SDC |
-| utilization | 58% tile, 54% top | tile 52.2%; top 45.9% by the specification's definition (85.6% with tile outlines as macros) | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
-| SLVT share | at most 35% a level | tile 10.0%, top 4.2% | trial-tile-3, 52aeeb6; trial-top-2, 7d6a373 + SDC |
-| clock insertion, skew | 600 ps (720 through the divider), 100 ps, 80 ps in a tile | not measured: no clock tree yet | |
-| static IR drop | 0.5% tile, 1.5% top | not measured: not routed | |
-| hold at FF | no violation | not measured: no clock tree yet | |
-| DRC, LVS, antennas | clean | not run: not routed | |
-| scan | full scan, clock gating | scan flops swapped in; chains not stitched | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile routed and extracted: -3.98 ps on 1 of 21,922 endpoints; top: -16.3 ps at placement, -45.3 ps on 5 endpoints after the clock tree (estimates) | signoff-tile-1 on tile-pass-1, a814ceb; trial-top-3, 93580f2; top-grt-5, a814ceb |
+| hold at FF | no violation | tile +10.8 ps (sign-off, both modes); top not judged (flow figures mix corners) | signoff-tile-1, a814ceb |
+| AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; not routed | 93580f2 |
+| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | about 770 to 780 ps at SS on every branch of the top's tree (estimate), missed | top-grt-5, a814ceb |
+| clock skew | 100 ps, 80 ps inside a tile | tile: mean latency 262 ps at SS, port registers within 35.5 ps of it (sign-off clocks check); top branches balanced to about 10 ps at SS (estimate); the own check across both levels has not run | signoff-tile-1, a814ceb; top-grt-5 |
+| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max) | function-2, 42eceea |
+| block latency without contention | at most 108 cycles | 81 cycles | function-2, 42eceea |
+| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | function-2, 42eceea |
+| cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 50,748 synthesized | trial-tile-3, 52aeeb6 |
+| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,089 placed before the clock tree | top-grt-5, a814ceb |
+| utilization | 58% tile, 54% top | tile 54% routed (57% with register clones at global route); top 45.8% by the specification's definition | tile-pass-1, tile-clone-1, top-grt-3 |
+| SLVT share | at most 35% a level | top 4.7%; tile 10.0% at placement | top-grt-3; trial-tile-3 |
+| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | 38 of 39 stages inside; secant multiply at 100.4% | tile-pass-1, a814ceb |
+| register fanout | at most 24 loads a register in the routed tile | routed tile: 1,207 (265 outputs over 24); with clones: 23 at global route, not routed | tile-pass-1; tile-clone-1, d39c2dd |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.18% on VDD and 0.15% on VSS; top not run | signoff-tile-1 |
+| DRC, LVS | clean | tile: no routing violation, DRC and LVS PASS; top not routed | signoff-tile-1 |
+| scan | full scan, clock gating | tile: 4 chains of 1,818 flops shifted intact on the routed netlist; top: 8 chains stitched, not shifted | scan-shift on tile-pass-1; top-grt-5 |
+| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; lines and branches 100% at both levels | function-2, 42eceea |
 
 ## Using the repository
 
@@ -31,11 +35,14 @@ You need the installed tools of the ASAP7 machine: Yosys with read_slang, Verila
 
 | command | what it does |
 |---|---|
-| `make test` | the project's own tests: the reference model's checks and the self-tests of the floorplan and constraint scripts |
+| `make test` | the project's own tests: the reference model's checks |
 | `signoff run signoff/tile.toml --only lock,design,bench` | the tile's bench on the RTL (likewise `signoff/top.toml`) |
-| `make tile-place`, `make top-place` | synthesis, floorplan and placement of each level |
+| `make tile-views` | the tile from RTL to its routed database, GDS and sign-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make top-gds` | the top from RTL to GDS, with the tile as a hardened block |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks below |
+| `make check-own`, `make four-state`, `make scan-shift` | flat timing, clock insertion and skew, stage timing and register fanout; the four-state simulation; the scan shift simulation |
 | `make check-tile`, `make check-top` | the floorplan, scan and settings checks on the placed levels |
-| `make pictures` | the placement pictures in `runs/pictures/` |
+| `make pictures` | the layout pictures in `runs/pictures/` |
 | `bash .ci/run` | the continuous-integration run |
 
 Results go to `build/`, which a fresh checkout creates empty. `python3 tests/gen_cases.py --seed 1` writes the bench vectors in `tests/cases/` from the reference model in `model/`.
@@ -48,14 +55,16 @@ The specification, the interface, the integration notes and the design review ta
 
 Closed so far:
 
-- The bench passes at both levels with every result checked against the reference model by tag, and the sign-off command's lock, design, bench and mutants checks pass at both levels (run function-52aeeb6). The early constraint checks pass at both levels.
-- The tile is placed on its floorplan at 909 ps with +42.1 ps of setup slack at the slow corner (estimated parasitics, ideal clock), 52.2% utilization and 10.0% SLVT cells (trial-tile-3).
+- The bench passes at both levels with every result checked against the reference model by tag. Mutants and coverage pass the sign-off command's bars at both levels, and six of the seven earlier survivors are caught (runs/mutants.rst). The four-state simulation passes.
+- The top's reset gating of ports no longer limits timing: placement went from -199.6 ps to -16.3 ps (trial-top-3).
+- The tile is scan-stitched, clocked, routed to no routing violation and streamed to GDS, with sign-off views per corner. Its chains shift intact on the routed netlist.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The top misses 909 ps at placement by 199.6 ps on six endpoints (trial-top-2). All six are reset gating of ports in the RTL: `res_valid` from the core reset synchronizer, and the AXI ready and valid outputs ANDed with `s_axi_aresetn`.
-- The tile has 50,748 cells against the plan's 26,000. This is within the specification's limit of 52,000, but it sets the die at about 152,000 um2 of core instead of the plan's 82,000.
-- Scan chains are not stitched, and no clock tree, routing, extraction, hold analysis, power, IR, DRC or LVS has run. The own scripts for the four-state simulation, the scan shift simulation and flat timing are not written yet.
-- Seven mutants survive (listed in `runs/mutants.rst`). The benches meet the sign-off bars, but each survivor still needs a better test.
+- The tile misses setup by 3.98 ps on one path of the secant multiply, and its scan outputs leave the last chain flop without a port buffer.
+- The routed tile has registers driving up to 1,207 loads. The register cloning stage brings that to 23, but the cloned tile has only reached global route (-12.1 ps), and its scan enable tree needs to be built ahead of hold repair.
+- The top's clock insertion is about 780 ps against 600 ps. Its global route did not converge where the hub's lane wires enter tiles 0 and 4, so it has no detailed route, GDS, sign-off run, flat timing or clock check across both levels, and its scan chains have not been shifted.
+- Port paths that cross the die (`res_credit` into the hub, `res_valid` into the counters) need a register stage next to the east strip.
+- RTL freeze is not declared, because the top's sign-off run has not run whole.
 
 The open items are listed in `signoff/pending` with their figures, and `runs/index.rst` gives the runs behind them.
