@@ -218,6 +218,16 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - PASS, 4 chains of 1818 flops
+   * - ci-b249cca
+     - b249cca
+     - tile, top
+     - .ci/run on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in about 36 minutes: function checks with mutants, tile flow through global placement, early checks, model tests, four-state simulation
    * - early-1
      - 80bf8b4
      - tile, top

@@ -58,6 +58,7 @@ Closed so far:
 - The bench passes at both levels with every result checked against the reference model by tag. Mutants and coverage pass the sign-off command's bars at both levels, and six of the seven earlier survivors are caught (runs/mutants.rst). The four-state simulation passes.
 - The top's reset gating of ports no longer limits timing: placement went from -199.6 ps to -16.3 ps (trial-top-3).
 - The tile is scan-stitched, clocked, routed to no routing violation and streamed to GDS, with sign-off views per corner. Its chains shift intact on the routed netlist.
+- CI (`.ci/run`) passes on a clean clone in about 36 minutes (run ci-b249cca). It takes longer than the 20 minutes aimed at, mostly because the top's synthesis waits for the tile's clock tree stage.
 
 Open, each with its figure in `signoff/pending`:
 
