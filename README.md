@@ -35,10 +35,10 @@ You need the installed tools of the ASAP7 machine: Yosys with read_slang, Verila
 
 | command | what it does |
 |---|---|
-| `make test` | the project's own tests: the reference model's checks |
+| `make test` | the project's own tests: the reference model's checks (the test command that CI runs) |
 | `signoff run signoff/tile.toml --only lock,design,bench` | the tile's bench on the RTL (likewise `signoff/top.toml`) |
 | `make tile-views` | the tile from RTL to its routed database, GDS and sign-off views (LEF, Liberty and SPEF per corner, netlist) |
-| `make top-gds` | the top from RTL to GDS, with the tile as a hardened block |
+| `make top-gds` | the top from RTL to GDS, with the tile as a hardened block (its stages after global route have not run yet) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the own checks below |
 | `make check-own`, `make four-state`, `make scan-shift` | flat timing, clock insertion and skew, stage timing and register fanout; the four-state simulation; the scan shift simulation |
 | `make check-tile`, `make check-top` | the floorplan, scan and settings checks on the placed levels |
