@@ -58,7 +58,7 @@ FLOORPLAN_FLOW = flow/common/scan_swap.tcl
 PLACE_FLOW = flow/common/supplies.tcl
 
 # Tile
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-abstract tile-cts check-tile
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile
 .PHONY: tile-grt tile-route tile-final tile-views
 
 tile-synth:
@@ -103,12 +103,6 @@ tile-views: tile-final
 		rm -rf $(TILE_VIEWS_DIR) && mkdir -p $(TILE_VIEWS_DIR) && \
 		$(call tile_view,slow) && $(call tile_view,typical) && $(call tile_view,fast) && \
 		cp constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR))
-
-# Write each corner's view in a session of its own, since a session with both corners gives every view the slow clock to output
-tile-abstract: tile-place
-	$(call stage,tile,abstract,place,flow/common/abstract.tcl,\
-		$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_SOURCE=3_place && \
-		$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_SOURCE=3_place)
 
 check-tile: tile-place
 	$(call check_floorplan,tile,3_place)
@@ -183,7 +177,7 @@ ci-flow: tile-global-place
 
 .PHONY: help
 help:
-	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-abstract tile-cts check-tile"
+	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile"
 	@echo "         tile-grt tile-route tile-final tile-views"
 	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds"
 	@echo "         check-top ci-flow signoff check-own four-state scan-shift pictures"
