@@ -85,9 +85,13 @@ tile-grt: tile-cts
 	$(call stage,tile,grt,cts,flow/tile/route.mk flow/tile/route.tcl,\
 		$(call orfs,tile) do-5_1_grt)
 
+# Skip the antenna repair after detailed routing: the kit has no antenna diode (GRT-0246), the router's
+# check found no net or pin violation on tile-pass-1 or tile-pass-2, and on tile-pass-2 the stage was still in
+# the repair step when the run was stopped, long after routing had ended at no violation. The check still
+# runs and writes reports/drt_antennas.log.
 tile-route: tile-grt
 	$(call stage,tile,route,grt,,\
-		$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		$(call orfs,tile) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 tile-final: tile-route
 	$(call stage,tile,final,route,,\
@@ -110,7 +114,7 @@ check-tile: tile-place
 	$(call check_constraints,tile,3_place,shift)
 
 # Top
-.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds check-top
+.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-final top-gds check-top
 
 # Model the tile from its clock tree stage until its routed sign-off views exist, one corner a session
 # Figures of the top that rest on this model are estimates: it has the tile's clock insertion before routing.
@@ -149,8 +153,23 @@ top-global-route: top-cts
 	$(call stage,top,global-route,cts,flow/top/route.mk flow/top/route.tcl,\
 		$(call orfs,top) do-5_1_grt)
 
-top-route: top-global-route
-	$(call stage,top,route,global-route,flow/top/route.mk,\
+# Repair timing on the global routes with one corner loaded at a time: setup at the slow corner, then hold at
+# the fast one (flow/top/grt_repair.tcl says why the flow's own repair is skipped)
+top_grt_repair = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_repair.tcl \
+	RUN_LOG_NAME_STEM=5_1_grt_repair_$(1) REPAIR_CORNER=$(1) \
+	GRT_REPAIR_SETUP_MARGIN=5 GRT_REPAIR_HOLD_MARGIN=5
+
+# The repair rewrites 5_1_grt.odb, so the flow's own database is kept beside it under the key of the global-route
+# stage, and a repeated repair starts from that copy.
+TOP_GRT = $(BUILD_ROOT)/top/5_1_grt
+top-grt-repair: top-global-route
+	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl,\
+		if cmp -s $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; then cp $(TOP_GRT)_flow.odb $(TOP_GRT).odb; \
+		else cp $(TOP_GRT).odb $(TOP_GRT)_flow.odb && cp $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; fi && \
+		$(call top_grt_repair,slow) && $(call top_grt_repair,fast))
+
+top-route: top-grt-repair
+	$(call stage,top,route,grt-repair,flow/top/route.mk,\
 		$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
@@ -179,7 +198,7 @@ ci-flow: tile-global-place
 help:
 	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile"
 	@echo "         tile-grt tile-route tile-final tile-views"
-	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds"
+	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-final top-gds"
 	@echo "         check-top ci-flow signoff check-own four-state scan-shift pictures"
 	@echo "Settings: BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)"
 

@@ -29,3 +29,4 @@ include $(PROJECT_ROOT)/flow/top/synth.mk
 include $(PROJECT_ROOT)/flow/top/floorplan.mk
 include $(PROJECT_ROOT)/flow/top/place.mk
 include $(PROJECT_ROOT)/flow/top/clock.mk
+include $(PROJECT_ROOT)/flow/top/route.mk

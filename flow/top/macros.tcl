@@ -132,6 +132,11 @@ set queue_width [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_height [ord::dbu_to_microns [$queue_master getHeight]]
 set queue_step [expr { $queue_width + 2 * $::env(MACRO_ROWS_HALO_X) + 2.16 }]
 set queue_y [expr { $core_top - 4 * $bank_height - 3 * $::env(BANK_GAP) - $::env(QUEUE_GAP) - $queue_height }]
+# Their M4 pins go on the top's tracks, like the tiles': placed at the plain offset, no track passed through
+# the centre of any queue pin (DRT-0419 on all 624), and the detailed router found no path to four pins on the
+# east edge of u_queue_high (DRT-0255, top-route-probe).
+set queue_y [ord::dbu_to_microns [track_aligned_y $queue_master [ord::microns_to_dbu $queue_y] MY \
+  [$core yMin] [ord::microns_to_dbu [expr { $queue_y + $queue_height }]]]]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queues] {
   place_macro $inst [expr { $core_left + 4.32 + $index * $queue_step }] $queue_y MY

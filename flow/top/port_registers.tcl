@@ -74,9 +74,20 @@ proc place_register_by_tile_pin { tile_name pin_name register_pattern } {
     set y [expr { [$tile_box yMax] + $offset }]
   }
   set register [port_register $register_pattern]
-  move_cells [list $register] $x $y
-  puts [format "Port registers: %s moved beside %s/%s at (%.1f, %.1f)" [get_full_name $register] \
-    $tile_name $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  # Take the gates between the register and the pin along: the scan flop has only QN, and its inverter, left in
+  # the hub, drew u_tile7's reset back across the die through nine buffers (-245.3 ps, top-grt-9 after the tree).
+  set to_pin [get_fanin -to [get_pins $tile_name/$pin_name] -only_cells -flat]
+  set moved [list $register]
+  foreach cell [get_fanout -from [get_pins -of_objects $register -filter "direction == output"] -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && $cell ne $register
+         && [lsearch -exact $to_pin $cell] >= 0 } {
+      lappend moved $cell
+    }
+  }
+  set count [move_cells $moved $x $y]
+  puts [format "Port registers: %s and %d cells moved beside %s/%s at (%.1f, %.1f)" [get_full_name $register] \
+    [expr { $count - 1 }] $tile_name $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 place_register_by_port res_credit {u_dispatcher.credit_in_q*}

@@ -16,3 +16,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # The repair after the tree already adds about 4,000 hold buffers to the hub. Sign-off times hold on the
 # routed layout.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Skip the antenna repair after detailed routing, as in the tile: the kit has no antenna diode (GRT-0246), so the
+# repair has no cell to insert and can only repeat the detailed route. The router's antenna check still runs
+# and writes reports/drt_antennas.log, and the sign-off command judges antennas on the GDS.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

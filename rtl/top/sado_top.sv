@@ -191,6 +191,9 @@ module sado_top #(
 
   // Register the core reset for the top's logic
   // The port gates take the synchronizer output itself, so that the ready outputs fall with rst_n.
+  // Without the keep attribute, synthesis merged this register into tile 7's reset register, by the far tile
+  // column, and the hub's counters missed setup by up to 102.1 ps at global route (top-grt-10).
+  (* keep *)
   always_ff @(posedge clk) begin
     logic_reset_n_q <= core_reset_n;
   end

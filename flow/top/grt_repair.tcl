@@ -1,0 +1,63 @@
+# Top timing repair after global route, one corner a session
+#
+# The flow's own repair loads the slow and fast corners together. There the divided clock aclk takes the slow
+# corner's latency up to its divider at the fast corner too, so the flow saw -467.8 ps of hold at the AXI reset
+# synchronizer where the fast corner alone has -12.4 ps (top-grt-10 after the tree), and could repair neither.
+# The flow's repair at global route is therefore skipped (SKIP_INCREMENTAL_REPAIR), and this script repairs
+# setup with the slow corner alone (REPAIR_CORNER = slow) and then hold with the fast corner alone
+# (REPAIR_CORNER = fast), each on the global-route database, which it rewrites.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+
+set corner $::env(REPAIR_CORNER)
+set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
+if { ![dict exists $library_lists $corner] } {
+  utl::error FLW 9601 "REPAIR_CORNER is $corner, not slow or fast"
+}
+define_corners $corner
+foreach library $::env([dict get $library_lists $corner]) {
+  read_liberty -corner $corner $library
+}
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Time on the global routes
+if { ![grt::have_routes] } {
+  utl::error FLW 9602 "5_1_grt.odb has no global routes"
+}
+estimate_parasitics -global_routing
+
+puts "grt_repair: $corner corner before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+if { $corner eq "slow" } {
+  repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -verbose
+}
+
+# Legalize the new and resized cells, and route their nets, in the order of the flow's own repair
+# With the incremental mode started ahead of repair_timing, the router stopped with GRT-0228 (an edge usage of
+# 65535) during the repair (top-grt-10).
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$corner.rpt
+estimate_parasitics -global_routing
+
+puts "grt_repair: $corner corner after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay [expr { $corner eq "slow" ? "max" : "min" }] -group_path_count 5 -format end
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
