@@ -117,6 +117,11 @@ set index 0
 foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $banks] {
   set column [expr { $index / 4 }]
   set y [expr { $core_top - ($index % 4 + 1) * $bank_height - ($index % 4) * $::env(BANK_GAP) }]
+  # Put the bank's M4 pins on the top's tracks: at the plain stack height, the second and fourth bank of each
+  # column had all 141 pins off the tracks, and detailed routing stopped on a read data net of bank 3
+  # (DRT-0206, top-grt-11).
+  set y [ord::dbu_to_microns [track_aligned_y $bank_master [ord::microns_to_dbu $y] R0 \
+    [$core yMin] [$core yMax]]]
   if { $column == 0 } {
     place_macro $inst $core_left $y MY
   } else {
