@@ -153,8 +153,8 @@ top-global-route: top-cts
 	$(call stage,top,global-route,cts,flow/top/route.mk flow/top/route.tcl,\
 		$(call orfs,top) do-5_1_grt)
 
-# Repair timing on the global routes with one corner loaded at a time: setup at the slow corner, then hold at
-# the fast one (flow/top/grt_repair.tcl says why the flow's own repair is skipped)
+# Repair timing on the global routes: setup at the slow corner alone, hold with both corners but without the
+# divided clocks, then their hold at the fast corner alone (flow/top/grt_repair.tcl says why)
 top_grt_repair = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_repair.tcl \
 	RUN_LOG_NAME_STEM=5_1_grt_repair_$(1) REPAIR_CORNER=$(1) \
 	GRT_REPAIR_SETUP_MARGIN=5 GRT_REPAIR_HOLD_MARGIN=5
@@ -166,7 +166,7 @@ top-grt-repair: top-global-route
 	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl,\
 		if cmp -s $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; then cp $(TOP_GRT)_flow.odb $(TOP_GRT).odb; \
 		else cp $(TOP_GRT).odb $(TOP_GRT)_flow.odb && cp $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; fi && \
-		$(call top_grt_repair,slow) && $(call top_grt_repair,fast))
+		$(call top_grt_repair,slow) && $(call top_grt_repair,both) && $(call top_grt_repair,fast))
 
 top-route: top-grt-repair
 	$(call stage,top,route,grt-repair,flow/top/route.mk,\

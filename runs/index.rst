@@ -317,3 +317,63 @@ Records
      - 0
      - 
      - tile reset registers beside their tiles; tree balanced to 714.5 ps (estimate)
+   * - signoff-tile-2
+     - a814ceb (layout), 1300bef (constraints)
+     - tile
+     - sign-off, whole, recorded
+     - -3.98
+     - 
+     - +10.8
+     - 
+     - 0
+     - SIGNOFF FAIL: record only failed; open: slack, electrical (tile-pass-1)
+   * - top-grt-10
+     - 6e8680f without the keep on logic_reset_n_q (uncommitted tree)
+     - top
+     - global route, repair stage stopped
+     - -384.9 (own, SS)
+     - 
+     - 
+     - 0
+     - 
+     - route settings read for the first time; GRT-0228 in the first repair try
+   * - top-grt-11
+     - 6e8680f
+     - top
+     - detailed route, first iteration
+     - -31.8 (own, SS)
+     - -229.4
+     - +2.0 (FF)
+     - 0
+     - 21,206, then DRT-0206
+     - banks 1, 3, 5, 7 off the M4 tracks
+   * - top-grt-12
+     - 7e790cb
+     - top
+     - detailed route, second iteration (ended)
+     - -161.3 (own, SS, after hold repair)
+     - -2,319.3
+     - +3.3 (FF)
+     - 0
+     - 22,051 after the first iteration
+     - no DRT-0206; three-session repair trial: -21.5 ps
+   * - tile-pass-2 (route)
+     - 1300bef (+ antenna skip of 6e8680f)
+     - tile
+     - views
+     - +23.4 (sign-off)
+     - 
+     - +7.6
+     - 0
+     - 0
+     - 8,299.9 um2 of cells; scan_en unbuffered
+   * - signoff-tile-3
+     - 1300bef layout, 6e8680f checkout
+     - tile
+     - sign-off, whole, recorded in its own checkout
+     - +23.4
+     - 
+     - +7.6
+     - 
+     - 0
+     - SIGNOFF FAIL: slew on scan_en (8,441 pins), pending row of tile-pass-1

@@ -61,4 +61,38 @@ Detailed routing of top-grt-11 stopped after the first iteration (22.8 minutes, 
    Error: u_lattice_store.g_bank\[3\].read_data\[50\] 1 pin not visited #guides = 12
    [ERROR DRT-0206] checkConnectivity error.
 
-The message limit of DRT-0419 (1,000) had been reached on the tiles' pins before the banks were listed. A count of every block pin's centre against the M4 and M6 track patterns on the global-route database showed all 141 pins of banks 1, 3, 5 and 7 (the second and fourth bank of each column) off the tracks, and two pins each of the other banks and queues (their pins on other layers). The banks' stack now goes through the same track search (commit after 6e8680f); on the new floorplan only the mirrored tiles' 476 M6 pins each are off track. top-grt-12 reruns the top from the floorplan with it.
+The message limit of DRT-0419 (1,000) had been reached on the tiles' pins before the banks were listed. A count of every block pin's centre against the M4 and M6 track patterns on the global-route database showed all 141 pins of banks 1, 3, 5 and 7 (the second and fourth bank of each column) off the tracks, and two pins each of the other banks and queues (their pins on other layers). The banks' stack now goes through the same track search (commit 7e790cb); on the new floorplan only the mirrored tiles' 476 M6 pins each are off track. top-grt-12 reruns the top from the floorplan with it.
+
+Top from the aligned floorplan (top-grt-12)
+-------------------------------------------
+
+Commit 7e790cb, from the floorplan. Global route: no overflow, 372,088 um. Repair stage (one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+   * - slow, setup
+     - -292.7 ps, TNS -6,128.7 ps
+     - -8.5 ps, TNS -20.8 ps
+   * - fast, hold (291 buffers)
+     - -97.7 ps, TNS -19,127.6 ps
+     - +3.3 ps
+
+The fast corner's hold repair cannot see setup, and own timing at SS on the repaired database then read -161.3 ps (TNS -2,319.3 ps; the fill buffer's head address registers and an event counter). Detailed routing ran on that database: its first iteration ended with 22,051 violations and without DRT-0206, so the bank alignment cleared the stop of top-grt-11. The run was ended in its second iteration at the end of the session; it has no routed database.
+
+A trial of a three-session repair (a copy of top-grt-12's global-route database, outside the build folder): setup at the slow corner alone as before, then hold with both corners loaded and the divided clocks' hold paths left out (413 buffers; setup as both corners see it -27.9 ps, TNS -485.5 ps), then the divided clocks' hold at the fast corner alone (32 buffers, +5.0 ps). The Makefile's repair stage runs these three sessions from this commit on. Own timing at SS on the trial's result: -21.5 ps, TNS -329.0 ps (fill buffer slot data), against -161.3 ps after the two-session repair. The stage in the Makefile has not run with three sessions yet.
+
+Tile rebuilt with clones, routed and signed off (tile-pass-2, signoff-tile-3)
+-----------------------------------------------------------------------------
+
+tile-pass-2's detailed routing was run again from its global route (1300bef settings, with the antenna repair after routing skipped; in a build folder of its own, so that the top kept tile-pass-1's views): 0 violations after 3 h 22 min of routing. The router's own antenna check afterwards took another 33 minutes and found no violation. Fill, final report, GDS and the views per corner followed. The whole sign-off run, with --record, in a separate checkout of 6e8680f whose build folder was that one::
+
+   SIGNOFF FAIL tile (not signed off): 24 passed; failed: slack, electrical
+   fail slew/func/SS: 8441 pins over; worst u_secant_unit.first_write[164]$_DFFE_PP_/SE 235.7 ns (at most 0.32)
+   fail pending/setup/func/SS: nothing fails under the pending row tile:slack:setup/func/SS: remove the row
+   figures: cell_area_um2=8299.9 power_mw=21.46 setup_slack_ns=0.023386 hold_slack_ns=0.007561 timed_endpoints=33922
+
+Setup is met (+23.4 ps) and hold (+7.6 ps), and the slack check failed only on the pending row, which belongs to tile-pass-1 in the main build folder. The slew failure is a defect of tile-pass-2: the functional constraints hold scan_en at 0 since 1300bef, and the flow then leaves the scan enable net unbuffered (8,286 pins at about 236 ns of slew). scan_en needs its own buffer tree, built with the case analysis off, before tile-pass-2 can replace tile-pass-1. Its figures are not in runs/signoff.csv of this checkout, which keeps signoff-tile-2's. Own checks on its final netlist: register fanout PASS (largest 24 loads, 0 of 8,232 outputs over 24); stage timing FAIL on one stage, secant span at 52.8% of the period (under 60%).

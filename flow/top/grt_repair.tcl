@@ -4,23 +4,39 @@
 # corner's latency up to its divider at the fast corner too, so the flow saw -467.8 ps of hold at the AXI reset
 # synchronizer where the fast corner alone has -12.4 ps (top-grt-10 after the tree), and could repair neither.
 # The flow's repair at global route is therefore skipped (SKIP_INCREMENTAL_REPAIR), and this script repairs
-# setup with the slow corner alone (REPAIR_CORNER = slow) and then hold with the fast corner alone
-# (REPAIR_CORNER = fast), each on the global-route database, which it rewrites.
+# setup with the slow corner alone (REPAIR_CORNER = slow), then hold with both corners loaded and the divided
+# clocks' hold paths left out (REPAIR_CORNER = both), then the divided clocks' hold with the fast corner alone
+# (REPAIR_CORNER = fast), each on the global-route database, which it rewrites. With only the first and the last
+# session (top-grt-12), the fast corner's hold repair could not see setup and took the slow corner's setup from
+# -8.5 ps to -161.3 ps (own timing at global route).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
 set corner $::env(REPAIR_CORNER)
 set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
-if { ![dict exists $library_lists $corner] } {
-  utl::error FLW 9601 "REPAIR_CORNER is $corner, not slow or fast"
+if { $corner eq "both" } {
+  set loaded {slow fast}
+} elseif { [dict exists $library_lists $corner] } {
+  set loaded [list $corner]
+} else {
+  utl::error FLW 9601 "REPAIR_CORNER is $corner, not slow, both or fast"
 }
-define_corners $corner
-foreach library $::env([dict get $library_lists $corner]) {
-  read_liberty -corner $corner $library
+define_corners {*}$loaded
+foreach loaded_corner $loaded {
+  foreach library $::env([dict get $library_lists $loaded_corner]) {
+    read_liberty -corner $loaded_corner $library
+  }
 }
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# With both corners loaded, leave the hold paths of the divided clocks to the fast corner's own session: here
+# their latency mixes the corners. The other hold paths are repaired where the slow corner's setup is seen.
+if { $corner eq "both" } {
+  set divided [get_clocks {aclk s_axi_aclk}]
+  set_false_path -hold -from $divided
+  set_false_path -hold -to $divided
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -57,7 +73,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_checks -path_delay [expr { $corner eq "slow" ? "max" : "min" }] -group_path_count 5 -format end
+report_checks -path_delay [expr { $corner eq "slow" ? "max" : "min_max" }] -group_path_count 5 -format end
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -4,14 +4,14 @@ Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core
 
 ![Top after the clock tree: hub with banks and queue macros on the west, 2 x 4 tiles, east strip](runs/pictures/top_cts.png)
 
-The design is **not signed off**. The first routed tile has been through a whole run of the sign-off command (run signoff-tile-1), which ended in SIGNOFF FAIL on a setup miss of 3.98 ps, missing scan output buffers and a missing record row. The tile has since been rebuilt with register clones, scan output buffers and setup margin and routed to no violation (tile-pass-2), but its final stage and sign-off run had not finished. The top's global route now converges (top-grt-8), but the top has no detailed route, GDS or sign-off run. The table below says what has been measured and what has not. Figures of the top rest on the tile's timing views and on estimated parasitics.
+The design is **not signed off**. The tile that the top is built on (tile-pass-1) has a whole, recorded sign-off run (signoff-tile-2) that is open on a 3.98 ps setup miss and missing scan output buffers. The rebuilt tile (tile-pass-2) meets setup (+23.4 ps) and hold (+7.6 ps) in its own sign-off run (signoff-tile-3), but fails slew on its unbuffered scan enable net. The top reaches global route without overflow and detailed routing now passes its first iteration, but no top run has been routed to the end, so the top has no GDS or sign-off run. The table below says what has been measured and what has not. Figures of the top rest on the tile's timing views and on estimated parasitics.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile routed and extracted: -3.98 ps on 1 of 21,922 endpoints; tile-pass-2: +20.3 ps at global route (flow, 20 ps margin); top: -117.1 ps at global route on the tiles' reset pins, -15.1 ps on the credit register (estimates) | signoff-tile-1 on tile-pass-1, a814ceb; tile-pass-2, 1300bef; top-grt-8, 1300bef |
-| hold at FF | no violation | tile +10.8 ps (sign-off, both modes); top not judged (flow figures mix corners) | signoff-tile-1, a814ceb |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-1: -3.98 ps on 1 endpoint (sign-off); tile-pass-2: +23.4 ps (sign-off); top at global route after the repair stage: -161.3 ps with the two-session repair, -21.5 ps with the three-session trial (own timing, estimates) | signoff-tile-2, signoff-tile-3; top-grt-12, 7e790cb |
+| hold at FF | no violation | tile-pass-1 +10.8 ps, tile-pass-2 +7.6 ps (sign-off, both modes); top +3.3 ps at global route after the repair stage (own timing, estimate) | signoff-tile-2, signoff-tile-3; top-grt-12 |
 | AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; not routed | 93580f2 |
 | clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | every branch balanced to 710.1 ps at SS, the far tile column 416.3 ps ahead of the tile's own 284.9 ps (estimate), missed | top-grt-8, 1300bef |
 | clock skew | 100 ps, 80 ps inside a tile | tile: mean latency 262 ps at SS, port registers within 35.5 ps of it (sign-off clocks check); top branches balanced to about 10 ps at SS (estimate); the own check across both levels has not run | signoff-tile-1, a814ceb; top-grt-5 |
@@ -22,10 +22,10 @@ The design is **not signed off**. The first routed tile has been through a whole
 | cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,089 placed before the clock tree | top-grt-5, a814ceb |
 | utilization | 58% tile, 54% top | tile 57% with register clones at global route; top 45.8% by the specification's definition | tile-pass-2, 1300bef; top-grt-3 |
 | SLVT share | at most 35% a level | top 4.7%; tile 10.0% at placement | top-grt-3; trial-tile-3 |
-| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | 38 of 39 stages inside; secant multiply at 100.4% | tile-pass-1, a814ceb |
-| register fanout | at most 24 loads a register in the routed tile | routed tile without clones: 1,207 (265 outputs over 24); the tile with 960 clones is routed to no violation, and the check has not run on it | tile-pass-1; tile-pass-2, 1300bef |
+| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-1: secant multiply at 100.4%; tile-pass-2: secant span at 52.8%; the other 38 inside | tile-pass-1, a814ceb; tile-pass-2, 1300bef |
+| register fanout | at most 24 loads a register in the routed tile | tile-pass-1: 1,207 (265 outputs over 24); tile-pass-2: largest 24, 0 of 8,232 over 24 | tile-pass-1; tile-pass-2, 1300bef |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.18% on VDD and 0.15% on VSS; top not run | signoff-tile-1 |
-| DRC, LVS | clean | tile: no routing violation, DRC and LVS PASS; top not routed | signoff-tile-1 |
+| DRC, LVS | clean | tile: DRC and LVS PASS on both passes; top not routed (detailed routing passed its first iteration in top-grt-12) | signoff-tile-2, signoff-tile-3 |
 | scan | full scan, clock gating | tile: 4 chains of 1,818 flops shifted intact on the routed netlist; top: 8 chains stitched, not shifted | scan-shift on tile-pass-1; top-grt-5 |
 | mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; lines and branches 100% at both levels | function-2, 42eceea |
 
@@ -60,11 +60,12 @@ Closed so far:
 - The tile is scan-stitched, clocked, routed to no routing violation and streamed to GDS, with sign-off views per corner. Its chains shift intact on the routed netlist.
 - CI (`.ci/run`) passes on a clean clone in about 36 minutes (run ci-b249cca). It takes longer than the 20 minutes aimed at, mostly because the top's synthesis waits for the tile's clock tree stage.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or in runs/third-pass.rst:
 
-- The first routed tile misses setup by 3.98 ps on one path of the secant multiply, and its scan outputs leave the last chain flop without a port buffer. The rebuilt tile (tile-pass-2) has both fixes and its register clones, and was routed to no violation in 3 h 23 min, but its final stage, views and sign-off run had not finished.
-- The top's clock insertion is about 710 ps against 600 ps (estimate). Its global route converges, but detailed routing stopped on four nets at the job queue macros (DRT-0255), so it has no routed database, GDS, sign-off run, flat timing or clock check across both levels, and its scan chains have not been shifted.
-- At global route the tiles' resets missed by up to 117.1 ps, because synthesis merged the eight reset registers into one. Commit 8daa043 keeps one a tile beside its pin, and has not been run to global route. The credit register misses by 15.1 ps and `res_valid` by 2.4 ps (estimates).
-- RTL freeze is not declared, because neither level's sign-off run of this pass has run whole.
+- tile-pass-1, on which the top is built, misses setup by 3.98 ps and has no scan output buffers. tile-pass-2 fixes both and the register fanout, but the flow left its scan enable net unbuffered (slew about 236 ns on 8,286 pins, signoff-tile-3), and its secant span stage is under 60% of the period. It needs a scan enable tree before it can replace tile-pass-1.
+- The top has no routed database, GDS, sign-off run, flat timing, clock check across both levels or scan shift. Detailed routing of top-grt-12 passed its first iteration after the banks were put on the M4 tracks, and was ended by the session's end.
+- The top's timing at global route: the repair stage now runs three sessions (setup at SS, hold with both corners except the divided clocks, their hold at FF); a trial of it read -21.5 ps at SS and +5.0 ps at FF (estimates). The stage has not run in the flow with three sessions.
+- The top's clock insertion is about 710 ps against 600 ps (estimate): the hub's registers are clocked at about 770 ps at SS.
+- RTL freeze is not declared, because the top's sign-off has not run whole.
 
 The open items are listed in `signoff/pending` with their figures, and `runs/index.rst` gives the runs behind them.
