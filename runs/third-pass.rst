@@ -81,7 +81,7 @@ Commit 7e790cb, from the floorplan. Global route: no overflow, 372,088 um. Repai
      - -97.7 ps, TNS -19,127.6 ps
      - +3.3 ps
 
-The fast corner's hold repair cannot see setup, and own timing at SS on the repaired database then read -161.3 ps (TNS -2,319.3 ps; the fill buffer's head address registers and an event counter). Detailed routing ran on that database: its first iteration ended with 22,051 violations and without DRT-0206, so the bank alignment cleared the stop of top-grt-11. The run was ended in its second iteration at the end of the session; it has no routed database.
+The fast corner's hold repair cannot see setup, and own timing at SS on the repaired database then read -161.3 ps (TNS -2,319.3 ps; the fill buffer's head address registers and an event counter). Detailed routing ran on that database: its first iteration ended with 22,051 violations and without DRT-0206, so the bank alignment cleared the stop of top-grt-11. Its second iteration ended with 14,528, and the run was ended in its third iteration at the end of the session; it has no routed database.
 
 A trial of a three-session repair (a copy of top-grt-12's global-route database, outside the build folder): setup at the slow corner alone as before, then hold with both corners loaded and the divided clocks' hold paths left out (413 buffers; setup as both corners see it -27.9 ps, TNS -485.5 ps), then the divided clocks' hold at the fast corner alone (32 buffers, +5.0 ps). The Makefile's repair stage runs these three sessions from this commit on. Own timing at SS on the trial's result: -21.5 ps, TNS -329.0 ps (fill buffer slot data), against -161.3 ps after the two-session repair. The stage in the Makefile has not run with three sessions yet.
 
