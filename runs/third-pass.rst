@@ -96,3 +96,8 @@ tile-pass-2's detailed routing was run again from its global route (1300bef sett
    figures: cell_area_um2=8299.9 power_mw=21.46 setup_slack_ns=0.023386 hold_slack_ns=0.007561 timed_endpoints=33922
 
 Setup is met (+23.4 ps) and hold (+7.6 ps), and the slack check failed only on the pending row, which belongs to tile-pass-1 in the main build folder. The slew failure is a defect of tile-pass-2: the functional constraints hold scan_en at 0 since 1300bef, and the flow then leaves the scan enable net unbuffered (8,286 pins at about 236 ns of slew). scan_en needs its own buffer tree, built with the case analysis off, before tile-pass-2 can replace tile-pass-1. Its figures are not in runs/signoff.csv of this checkout, which keeps signoff-tile-2's. Own checks on its final netlist: register fanout PASS (largest 24 loads, 0 of 8,232 outputs over 24); stage timing FAIL on one stage, secant span at 52.8% of the period (under 60%).
+
+Pictures
+--------
+
+runs/pictures/top_cts.png shows top-grt-12 after the clock tree (`make pictures`, commit 7e790cb's floorplan), and runs/pictures/tile_pass2_route.png shows tile-pass-2 routed (the same two picture scripts on its final database in its own build folder). runs/pictures/tile_route.png still shows tile-pass-1.
