@@ -85,13 +85,9 @@ tile-grt: tile-cts
 	$(call stage,tile,grt,cts,flow/tile/route.mk flow/tile/route.tcl,\
 		$(call orfs,tile) do-5_1_grt)
 
-# Skip the antenna repair after detailed routing: the kit has no antenna diode (GRT-0246), the router's
-# check found no net or pin violation on tile-pass-1 or tile-pass-2, and on tile-pass-2 the stage was still in
-# the repair step when the run was stopped, long after routing had ended at no violation. The check still
-# runs and writes reports/drt_antennas.log.
 tile-route: tile-grt
 	$(call stage,tile,route,grt,,\
-		$(call orfs,tile) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 tile-final: tile-route
 	$(call stage,tile,final,route,,\

@@ -27,6 +27,20 @@ proc move_cells { cells x y } {
   return $count
 }
 
+# Find the standard cells on paths from some pins to others, leaving out a register and the blocks
+proc cells_between { from_pins to_pins register } {
+  set to_cells [get_fanin -to $to_pins -only_cells -flat]
+  set cells {}
+  foreach cell [get_fanout -from $from_pins -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && $cell ne $register
+         && [lsearch -exact $to_cells $cell] >= 0 } {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 # Move a port's first register, and the gates between them, beside the port
 # The credit register sits in the dispatcher's module, and global placement puts it in the hub, 500 um from the
 # res_credit pin on the east edge. Its input then has the port's 545 ps for the whole width of the die
@@ -45,13 +59,7 @@ proc place_register_by_port { port_name register_pattern } {
       lappend data_pins $pin
     }
   }
-  set from_port [get_fanout -from [get_ports $port_name] -only_cells -flat]
-  set moved [list $register]
-  foreach cell [get_fanin -to $data_pins -only_cells -flat] {
-    if { [lsearch -exact $from_port $cell] >= 0 } {
-      lappend moved $cell
-    }
-  }
+  set moved [concat [list $register] [cells_between [get_ports $port_name] $data_pins $register]]
   set count [move_cells $moved $x $y]
   puts [format "Port registers: %s and %d cells moved beside %s at (%.1f, %.1f)" [get_full_name $register] \
     [expr { $count - 1 }] $port_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -76,15 +84,8 @@ proc place_register_by_tile_pin { tile_name pin_name register_pattern } {
   set register [port_register $register_pattern]
   # Take the gates between the register and the pin along: the scan flop has only QN, and its inverter, left in
   # the hub, drew u_tile7's reset back across the die through nine buffers (-245.3 ps, top-grt-9 after the tree).
-  set to_pin [get_fanin -to [get_pins $tile_name/$pin_name] -only_cells -flat]
-  set moved [list $register]
-  foreach cell [get_fanout -from [get_pins -of_objects $register -filter "direction == output"] -only_cells -flat] {
-    set inst [sta::sta_to_db_inst $cell]
-    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && $cell ne $register
-         && [lsearch -exact $to_pin $cell] >= 0 } {
-      lappend moved $cell
-    }
-  }
+  set outputs [get_pins -of_objects $register -filter "direction == output"]
+  set moved [concat [list $register] [cells_between $outputs [get_pins $tile_name/$pin_name] $register]]
   set count [move_cells $moved $x $y]
   puts [format "Port registers: %s and %d cells moved beside %s/%s at (%.1f, %.1f)" [get_full_name $register] \
     [expr { $count - 1 }] $tile_name $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
