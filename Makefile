@@ -55,7 +55,7 @@ check_constraints = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/che
 TILE_RTL = $(wildcard $(RTL_COMMON)/*.sv) $(wildcard $(RTL_TILE)/*.sv)
 TOP_RTL = $(wildcard $(RTL_COMMON)/*.sv) $(wildcard $(RTL_TOP)/*.sv)
 FLOORPLAN_FLOW = flow/common/scan_swap.tcl
-PLACE_FLOW = flow/common/supplies.tcl
+PLACE_FLOW = flow/common/supplies.tcl flow/common/free_held_ports.tcl
 
 # Tile
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile
@@ -78,7 +78,7 @@ tile-place: tile-global-place
 		$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 tile-cts: tile-place
-	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl flow/tile/scan.tcl flow/common/scan_stitch.tcl,\
+	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl flow/tile/scan.tcl flow/common/scan_stitch.tcl flow/common/repair_held_nets.tcl flow/common/free_held_ports.tcl,\
 		$(call orfs,tile) do-cts)
 
 tile-grt: tile-cts

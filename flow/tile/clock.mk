@@ -8,8 +8,10 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/$(DESIGN_NAME)_scan_chains.json
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 
-# Build the tree from one strong buffer
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Build the tree from one strong buffer, in SLVT
+# The top's far tile column reaches its clock pin at about 416 ps (estimate), and the tile's own insertion then
+# takes its flops past the 600 ps insertion target, so the tree uses the faster of the two buffers.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # Keep slack from the tree on
 # Hold margin covers the top's flat timing, which reads hold inside a block a few ps worse. Setup margin

@@ -7,6 +7,11 @@ export TNS_END_PERCENT = 100
 # Connect supplies of the cells that each step adds, and stitch the scan chains once the flops have places
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
+
+# Give the scan enable and test mode nets their buffer trees, which the functional constraints' case analysis
+# would keep from repair
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/free_held_ports.tcl
+export FREE_HELD_PORTS = scan_en test_mode
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
 # Stitch the top's flops behind the tile chains, counting a tile chain from the tile's own database
