@@ -2,7 +2,7 @@
 #
 # Register clones and scan stitching after placement add loads to the scan enable tree that repair_design built
 # in placement, and the tree's leaves then broke the 320 ps slew limit on clone SE pins (369 ps after the tile's
-# tree in tile-pass-3's first clock tree stage; 9 buffers on 4 nets cleared them). The functional constraints of both levels hold each of these ports at 0, and the
+# tree, tile-pass-3 trial). The functional constraints of both levels hold each of these ports at 0, and the
 # next step reads the constraints afresh in any case.
 source $::env(PROJECT_ROOT)/flow/common/free_held_ports.tcl
 estimate_parasitics -placement

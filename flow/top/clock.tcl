@@ -122,9 +122,35 @@ proc nearest_trunk_net { x y } {
   return $nearest
 }
 
-# Drive a set of clock pins from a buffer at their middle, fed from a net, with a small buffer beside each pin
+# Put a tap buffer on a trunk net beside the net's driver, and return its input pin and output net
+# A branch that leaves the trunk through a tap adds one input pin to the trunk net. Hung straight on it, the
+# wire to a far cluster slowed the trunk buffer after it from 41 to 66 ps (top-pass-1's first clock tree stage).
+proc trunk_tap { name feed } {
+  set block [ord::get_db_block]
+  foreach iterm [$feed getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  if { ![info exists location] } {
+    set location [[lindex [$feed getBTerms] 0] getBBox]
+    set location [list [$location xMin] [$location yMin]]
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)] clock_trunk_tap_$name]
+  $tap setLocation {*}$location
+  $tap setPlacementStatus PLACED
+  place_in_rows [list $tap]
+  [$tap findITerm A] connect $feed
+  set net [odb::dbNet_create $block clock_trunk_tap_$name]
+  [$tap findITerm Y] connect $net
+  return [list [$tap findITerm A] $net]
+}
+
+# Drive a set of clock pins from a buffer at their middle, fed from a net through a tap on it, with a small
+# buffer beside each pin. The returned input is the tap's, so that a delay chain stays by the trunk.
 proc clock_cluster { name feed iterms } {
   set block [ord::get_db_block]
+  lassign [trunk_tap $name $feed] tap_input feed
   set x_sum 0
   set y_sum 0
   foreach iterm $iterms {
@@ -152,7 +178,7 @@ proc clock_cluster { name feed iterms } {
     $iterm connect $net
     incr index
   }
-  return [$driver findITerm A]
+  return $tap_input
 }
 
 # Hang the SRAMs in clusters on the trunk: each column of lattice banks, and the job queue
@@ -238,6 +264,12 @@ foreach inst [$clock_block getInsts] {
   }
 }
 set east_pins [flop_pins_below [$clock_block findNet clock_east]]
+set channel_taps {}
+foreach inst [$clock_block getInsts] {
+  if { [string match clock_tap_channel_* [$inst getName]] } {
+    lappend channel_taps [list [$inst findITerm A] [flop_pins_below [[$inst findITerm Y] getNet]]]
+  }
+}
 set aclk_root [[[$clock_block findInst u_aclk_buffer.u_buffer] findITerm Y] getNet]
 set aclk_pins [flop_pins_below $aclk_root]
 
@@ -254,12 +286,19 @@ foreach gate $gates {
 # Balance every branch to the latest of the hub, the east strip and the tiles' flops
 set hub_all [concat $hub_free {*}[lmap gate $gates { lindex $gate 1 }]]
 set target [expr { max([mean_latency $hub_all], [mean_latency $east_pins]) }]
+foreach tap $channel_taps {
+  set target [expr { max($target, [mean_latency [lindex $tap 1]]) }]
+}
 foreach tap $tile_taps {
   set target [expr { max($target, [mean_latency [lindex $tap 1]] + $tile_insertion) }]
 }
 puts [format "Clock tree: balancing to %.1f ps, tiles counted with %.1f ps of their own" $target $tile_insertion]
 delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_all} $target
 delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $target
+foreach tap $channel_taps {
+  lassign $tap input iterms
+  delay_group [[$input getInst] getName] [list $input] {mean_latency $iterms} $target
+}
 foreach tap $tile_taps {
   lassign $tap input iterms
   delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $target
@@ -270,12 +309,13 @@ foreach cluster $sram_clusters {
   delay_group "SRAM $name" [list $input] {mean_latency $iterms} $target
 }
 
-# Clock the divider from the trunk's first net, delayed so that aclk reaches its flops with the clk flops
+# Clock the divider from a tap on the port net, delayed so that aclk reaches its flops with the clk flops
 set divider [[$clock_block findInst {aclk_q$_DFF_P_}] findITerm CLK]
 $divider disconnect
-$divider connect [$clock_block findNet [lindex $::trunk_nets 1 1]]
+lassign [trunk_tap divider [$clock_block findNet [lindex $::trunk_nets 0 1]]] divider_input divider_net
+$divider connect $divider_net
 estimate_parasitics -placement
-delay_group "divider" [list $divider] {mean_latency $aclk_pins} $target
+delay_group "divider" [list $divider_input] {mean_latency $aclk_pins} $target
 
 # Drive the forwarded clock port from a buffer by the port, delayed to the aclk flops
 # The AXI budgets count from this port, so it must switch with the registers that meet them.

@@ -124,8 +124,12 @@ for { set index 0 } { [set point [trunk_point $corners [expr { $index * $step }]
 }
 puts "Clock preparation: [llength $::trunk_nets] trunk nets from the clock pin to the east strip"
 
-# Move the registers from the clock pin to two taps: the hub's at the trunk's first buffer, the east strip's at its end
-# The tree builder then gives each its own tree, and the hub's tree stays in the hub.
+# Move the registers from the clock pin to taps: the hub's at the trunk's first buffer, the east strip's at the
+# trunk's end, and one in the central channel for each tile column that has registers beside it
+# The tree builder then gives each its own tree, and each tree stays in its own region. With the array's
+# registers on the hub's tree, that tree reached 230 um into the channel, and one of its branches took 143 ps
+# in a single long-wire buffer (top-pass-1's first global route, where the fill buffer's head address
+# registers, clocked on that branch, missed setup by 274.4 ps after hold repair).
 proc clock_tap { name x y input } {
   set block [ord::get_db_block]
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)] clock_tap_$name]
@@ -137,32 +141,71 @@ proc clock_tap { name x y input } {
   [$tap findITerm Y] connect $net
   return $net
 }
-set hub_net [clock_tap hub {*}[[$clock_block findInst clock_trunk_0] getLocation] \
-  [$clock_block findNet [lindex $::trunk_nets 1 1]]]
-set east_net [clock_tap east $east_x $channel_y $input]
-set split_x [expr { ($array_west + $array_east) / 2 }]
+# The hub's tap hangs on the port net beside the first trunk buffer. Hung on the first trunk net, it made that
+# net a root wire, and the tree builder's long-wire repair put a buffer into the trunk (41 ps more to every
+# tile, top-pass-1's first clock tree stage).
 set register_pins {}
 foreach iterm [$port_net getITerms] {
   if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_0" } {
     lappend register_pins $iterm
   }
 }
-set east_count 0
-foreach iterm $register_pins {
-  $iterm disconnect
-  if { [lindex [[$iterm getInst] getLocation] 0] > $split_x } {
-    $iterm connect $east_net
-    incr east_count
-  } else {
-    $iterm connect $hub_net
+set hub_net [clock_tap hub {*}[[$clock_block findInst clock_trunk_0] getLocation] $port_net]
+set east_net [clock_tap east $east_x $channel_y $input]
+set column_xs {}
+foreach inst [$clock_block getInsts] {
+  if { [[$inst getMaster] getName] eq "sado_tile" } {
+    set box [$inst getBBox]
+    set column_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    if { $column_x ni $column_xs } {
+      lappend column_xs $column_x
+    }
   }
 }
-puts "Clock preparation: [expr { [llength $register_pins] - $east_count }] clock pins on the hub tap, $east_count on the east tap"
+set column_xs [lsort -integer $column_xs]
+set channel_nets [dict create]
+set counts [dict create hub 0 east 0 channel 0]
+foreach iterm $register_pins {
+  $iterm disconnect
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  # A clock gate stays on the hub's tap, where the clock step balances the gated branches against the hub
+  if { $x < $array_west || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    $iterm connect $hub_net
+    dict incr counts hub
+  } elseif { $x > $array_east } {
+    $iterm connect $east_net
+    dict incr counts east
+  } else {
+    set column 0
+    for { set index 1 } { $index < [llength $column_xs] } { incr index } {
+      if { abs($x - [lindex $column_xs $index]) < abs($x - [lindex $column_xs $column]) } {
+        set column $index
+      }
+    }
+    if { ![dict exists $channel_nets $column] } {
+      set column_x [lindex $column_xs $column]
+      set feed ""
+      foreach entry $::trunk_nets {
+        if { [lindex $entry 0] <= $column_x } {
+          set feed [$clock_block findNet [lindex $entry 1]]
+        }
+      }
+      dict set channel_nets $column [clock_tap channel_$column $column_x $channel_y $feed]
+    }
+    $iterm connect [dict get $channel_nets $column]
+    dict incr counts channel
+  }
+}
+puts "Clock preparation: [dict get $counts hub] clock pins on the hub tap, [dict get $counts east] on the east tap,\
+  [dict get $counts channel] on [dict size $channel_nets] channel taps"
 
 # Name the nets that the tree builder is to build, and keep it off the trunk
 # Left to find them itself, it builds a tree on every trunk net that has a tap. The gated clock nets are
 # renamed, since the builder's list of nets takes no escaped names.
 set tree_nets [list clock_hub clock_east]
+dict for {column net} $channel_nets {
+  lappend tree_nets [$net getName]
+}
 set gate_index 0
 foreach inst [$clock_block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -176,14 +219,28 @@ lappend tree_nets [[[[$clock_block findInst u_aclk_buffer.u_buffer] findITerm Y]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -obstruction_aware -clk_nets [join $tree_nets]]
 puts "Clock preparation: trees for [join $tree_nets]"
 
-# Put the tree builder's buffers on rows before the flow legalizes them
+# Put the tree builder's buffers on rows before the flow legalizes them, and keep the taps on the trunk
+# The tree builder moves a root net's driver to the root of the tree that it builds: it put the hub's tap 180 um
+# from the clock pin, and the wire to it then took a long-wire repair buffer and 29 ps more at the clock port
+# (top-pass-1's second clock tree trial). The taps go back beside their trunk nets.
 rename clock_tree_synthesis clock_tree_synthesis_unplaced
 proc clock_tree_synthesis { args } {
   set before [dict create]
+  set taps [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
+    if { [string match clock_tap_* [$inst getName]] } {
+      dict set taps [$inst getName] [$inst getLocation]
+    }
   }
   clock_tree_synthesis_unplaced {*}$args
+  dict for {name location} $taps {
+    set inst [[ord::get_db_block] findInst $name]
+    if { [$inst getLocation] ne $location } {
+      puts "Clock preparation: $name moved back from [$inst getLocation] to $location"
+      $inst setLocation {*}$location
+    }
+  }
   set added {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![dict exists $before [$inst getName]] } {
