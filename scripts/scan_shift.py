@@ -193,6 +193,9 @@ def bench(level, chains, aclk_chains, patterns):
             "",
         ]
 
+    # Stop a run whose chains have not all finished in twice the cycles that the slowest needs (an aclk chain
+    # takes two clk cycles a shift): a chain whose clock never runs would otherwise hang the run
+    watchdog = 2 * max((2 if index in aclk_chains else 1) * len(bits) for index, bits in enumerate(patterns)) + 100
     lines += [
         "  // Report progress",
         "  integer cycle = 0;",
@@ -202,6 +205,11 @@ def bench(level, chains, aclk_chains, patterns):
         "    if (cycle % 500 == 0) begin",
         "      $display(\"cycle %0d: %0d chains still shifting, %0d bits wrong\", cycle, running, errors);",
         "      $fflush;",
+        "    end",
+        f"    if (cycle > {watchdog}) begin",
+        "      $display(\"SCAN SHIFT FAIL %0d chains still shifting after %0d cycles (a chain's clock does not run)\","
+        " running, cycle);",
+        "      $finish;",
         "    end",
         "  end",
         "",

@@ -30,15 +30,20 @@ for {set bit 0} {$bit < 64} {incr bit} {
   lappend pairs [list res_in_data\[$bit\] res_out_data\[$bit\]]
 }
 
-# Spread the pairs evenly up the west and east edges, alternating M4 and M6
+# Spread the pairs evenly up the west and east edges, all on M4
 # Keep 4 um clear at each corner for the power grid ends and the south edge pins.
+# The top mirrors the south row of tiles (MX), and with the kit's track offsets no tile height puts both M4 and
+# M6 edge pins of a mirrored tile on the top's tracks. With pins alternating between M4 and M6, each mirrored
+# tile had 476 M6 pins off the tracks (DRT-0419), and the top's detailed routing still had 13,737 violations
+# after four iterations, 6,172 of them rect-only and 3,811 shorts on M6 and V6 (top-pass-1's first detailed
+# route). On M4 alone a pin takes one track in five (0.24 um apart).
 set edge_margin 4.0
 set pitch [expr { ($die_height - 2 * $edge_margin) / [llength $pairs] }]
 set index 0
 foreach pair $pairs {
   lassign $pair input output
   set y [expr { $edge_margin + ($index + 0.5) * $pitch }]
-  set layer [expr { $index % 2 ? "M6" : "M4" }]
+  set layer M4
   place_pin -pin_name $input -layer $layer -location [list 0 $y] -force_to_die_boundary
   if { $output ne "" } {
     place_pin -pin_name $output -layer $layer -location [list $die_width $y] -force_to_die_boundary
