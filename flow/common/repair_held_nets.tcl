@@ -6,7 +6,7 @@
 # next step reads the constraints afresh in any case.
 source $::env(PROJECT_ROOT)/flow/common/free_held_ports.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach port_name $::env(FREE_HELD_PORTS) {
   set_case_analysis 0 [get_ports $port_name]
 }

@@ -4,6 +4,12 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Repair slew and capacitance with margins, for the rise from estimated to extracted parasitics
+# tile-pass-3, which had none, failed the 320 ps slew limit on 240 pins at the slow corner after routing (up to
+# 387 ps, signoff-tile-4), mostly register clone outputs and their inverters that drive the lattice file's rows.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+
 # Connect supplies of the cells that each step adds
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl

@@ -54,6 +54,8 @@ report_tns -max
 report_tns -min
 
 if { $corner eq "slow" } {
+  # The flow's repair after global routing is skipped, so slew and capacitance are repaired here on the routes
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -verbose

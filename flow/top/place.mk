@@ -4,6 +4,11 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Repair slew and capacitance with margins, for the rise from estimated to extracted parasitics (as in the tile,
+# where tile-pass-3 failed the slow corner's slew limit on 240 pins after routing without them)
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+
 # Connect supplies of the cells that each step adds, and stitch the scan chains once the flops have places
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
