@@ -377,3 +377,43 @@ Records
      - 
      - 0
      - SIGNOFF FAIL: slew on scan_en (8,441 pins), pending row of tile-pass-1
+   * - tile-pass-3
+     - f7ebc67 (tile flow; comments as in 6c39d01)
+     - tile
+     - views
+     - +30.2 (views, SS)
+     - 
+     - +9.9 (views, FF)
+     - 0
+     - 0
+     - rebuilt from an empty build folder; detailed route 67 min
+   * - signoff-tile-4
+     - f7ebc67 layout, bf5a75e checkout
+     - tile
+     - sign-off, whole, recorded
+     - +34.7
+     - 
+     - +9.0
+     - 
+     - 0
+     - SIGNOFF FAIL: slew on 239 pins at SS (up to 386.7 ps)
+   * - top-pass-1 (first tree)
+     - f7ebc67
+     - top
+     - global route and repair stage
+     - -274.4 (own, SS)
+     - -3,591.4
+     - -0.1 (flow, FF)
+     - 0
+     - 
+     - hub tree branch of 142.5 ps; superseded from the tree stage
+   * - top-pass-1
+     - 6c39d01
+     - top
+     - detailed route, fifth iteration (ended)
+     - -19.0 (own, SS, global route)
+     - -86.0
+     - +5.0 (flow, FF)
+     - 0
+     - 13,737 after the fourth iteration
+     - mirrored tiles' M6 pins off the tracks

@@ -1,0 +1,108 @@
+============
+Fourth pass
+============
+
+These runs started from an empty build folder on a new machine: every stage of both levels was rebuilt from the committed files with ``make``, at eight threads a run. The tile of this pass is tile-pass-3 and the top is top-pass-1, built on tile-pass-3's clock tree model (the top's ``tile_views`` from the tile's clock tree stage), since the routed tile views come only after the tile's detailed routing. Figures marked "estimate" come from placement or global-route parasitics; "own timing" is a timing session with one corner loaded (slow Liberty for setup, fast for hold) on the named database.
+
+Scan enable tree (tile-pass-3)
+------------------------------
+
+signoff-tile-3 had failed slew on 8,441 pins: the functional constraints hold ``scan_en`` at 0 by case analysis (from 1300bef), and repair_design leaves a constant net alone, so the scan enable net reached every scan flop unbuffered (about 236 ns). The placement repair now takes the case analysis off the held ports for its session (flow/common/free_held_ports.tcl)::
+
+   free_held_ports: case analysis taken off scan_en for repair_design
+   [INFO RSZ-0038] Inserted 343 buffers in 1 nets.
+
+The register clones that the placement hook adds after that repair take their SE pins onto the tree's leaves, and the first clock tree stage of tile-pass-3 reported them over the limit::
+
+   u_secant_unit.u_divider.stage_valid[10]$_SDFF_PN0__clone58/SE  320.00  368.95  -48.95 (VIOLATED)
+
+The tile's clock tree stage now repairs the held nets once more after the stitch (flow/common/repair_held_nets.tcl): ``Inserted 9 buffers in 4 nets``, and the stage's slew report lists no pin. The top frees ``scan_en`` and ``test_mode`` in its placement repair the same way (commit f7ebc67).
+
+Tile clock tree (tile-pass-3)
+-----------------------------
+
+The tree is built from BUFx12 in SLVT rather than LVT. The tree stage reports a latency of 229.0 to 285.8 ps at the slow corner (skew 56.8 ps, estimate) and 4,549 hold buffers after it; the stage ended at +20.68 ps of setup (its 20 ps margin kept) and +14.85 ps of hold. Whether the SLVT buffer shortened the insertion shows only on the routed views: tile-pass-1's routed view gave 284.9 ps, and its sign-off clocks check a mean of 262 ps (signoff-tile-1); tile-pass-2's tree stage is not on record.
+
+Top clock tree (top-pass-1)
+---------------------------
+
+The first clock tree stage of top-pass-1 (flow of f7ebc67) balanced every branch to 704.6 ps at the slow corner (estimate). The path to the far tile's clock pin, from report_checks with the clock expanded::
+
+   0.0    5.8 ^ clk (in)
+  19.8   25.5 ^ clock_trunk_0/Y (BUFx12f_ASAP7_75t_SL)
+  39.1   64.7 ^ wire7884/Y (BUFx16f_ASAP7_75t_SL)
+  34.4   ... ^ clock_trunk_1/Y ... (then 32 to 74 ps a trunk buffer)
+  46.7 1303.7 ^ clock_tap_tile_481692/Y (BUFx16f_ASAP7_75t_SL)
+   4.6 1308.3 ^ u_tile3/clk (sado_tile)
+
+The far tile's pin was at 398.7 ps. ``wire7884`` was a long-wire buffer that the tree builder's repair put on the first trunk net, because the hub's tap hung on it and made it a root wire. After the three-session repair at global route, own timing at SS read -274.4 ps at ``u_fill_buffer.head_address_q[6]``: its capture clock passed a second long-wire buffer of the hub's tree (``wire7881``, 142.5 ps), since the hub's tree also clocked registers up to 230 um into the channel, and the hold repair at the fast corner had then strung 13 hold buffers on the path from ``fill_valid``.
+
+Four clock tree trials on a copy of top-pass-1's placement led to commit 6c39d01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result (slow corner, estimates)
+   * - 2
+     - hub tap on the port net; SRAM clusters and the divider through taps of their own
+     - the tree builder moved the hub's tap to (118.2, 134.5) um, the root of its tree, and the port net took a long-wire buffer; balancing target 686.1 ps
+   * - 3
+     - taps moved back beside the trunk after the tree builder; one tap a tile column for the channel's registers
+     - hub free tree 201.0 ps; balancing target 663.0 ps; but the lane 2 clock gate went onto a channel tap and its registers to 906.6 ps
+   * - 4
+     - clock gates stay on the hub's tap
+     - hub free tree 221.8 ps; balancing target 663.0 ps; latest register 743.0 ps (against 799.4 ps in the first stage)
+
+A trunk-only trial on the same placement (buffers and step varied, no tree) put BUFx12f at 80 um first: 359.5 ps to the east tap's input, against 361.9 at 120 um, 370.8 for BUFx16f at 100 um, 408.5 for BUFx24 at 120 um and 444.1 at 160 um. The trunk costs about 0.5 ps a micron at the slow corner, so the far tile's pin stays near 374 ps, and with the tile's own 272 ps (its clock tree model) the far tile's flops are at about 646 ps: the 600 ps insertion target is not met by the top's tree alone.
+
+Top to global route (top-pass-1, 6c39d01)
+-----------------------------------------
+
+Global route: no overflow, 379,447 um. The repair stage's three sessions::
+
+   slow: worst slack max -216.98 before, -14.80 after
+   both: worst slack min -63.21 before, +4.47 after (107 hold buffers); worst slack max -15.64
+   fast: worst slack min -13.13 before, +5.04 after (22 hold buffers)
+
+Own timing at SS on the repaired database: -19.0 ps (TNS -86.0 ps), at ``u_lattice_store.g_lane[3].lane_data_q[0]``, ``u_fill_buffer.head_address_q[2]``, ``res_valid`` and a fill slot clock gate's enable. Detailed routing started from it.
+
+Tile-pass-3 routed
+------------------
+
+Detailed routing of tile-pass-3 took 67 minutes on eight threads (20,590 violations after the first iteration, 4,076 after the second, 300 after the fourth, none after the eighth), and the router's antenna check found no violation. Its views per corner read +30.18 ps of setup at the slow corner and +9.89 ps of hold at the fast one (the views' own report, with extracted parasitics). The whole sign-off run on it is signoff-tile-4.
+
+Tile sign-off on tile-pass-3 (signoff-tile-4)
+---------------------------------------------
+
+``signoff run signoff/tile.toml --record -j 6``, whole, on tile-pass-3 (flow of 6c39d01 for the tile), 12 minutes::
+
+   SIGNOFF FAIL tile (not signed off): 26 passed; failed: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   slew/func/SS: 239 pins over; worst u_lattice_file.gen_entry[2].gen_row[4].value[40]$_DFF_P_/D 0.3867 ns (at most 0.32)
+   slew/func/TT: 2 pins over; worst u_secant_unit.u_locate.out_side[0]$_DFFE_PP__clone4/SE 0.321 ns (at most 0.32)
+
+Setup +34.7 ps and hold +9.0 ps (the worst of both modes and three corners), port skew 10.2 ps at most against 45.5, DRC, LVS, equivalence, gate simulation, the bench, coverage (lines 386 of 386, branches 173 of 173), mutants (29 of 30 and 20 of 20), grid and IR drop (0.19%) passed; runs/signoff.csv took its figures. The scan enable net now has its tree (signoff-tile-3 had 8,441 pins over), but the repairs, judged on estimated parasitics, left 239 pins over the slow corner's 320 ps limit after extraction: mostly the lattice file's row registers behind register clones and their inverters, and a few clone SE pins, two of which are also over at the typical and fast corners (321 to 323 ps). Placement, the held-net repair and the top's repair stage now keep 25% of slew and 10% of capacitance in hand (commit d8b8673). tile-pass-4 carries the change; signoff-tile-4 stands for tile-pass-3 only.
+
+The top's first detailed route (top-pass-1, ended)
+--------------------------------------------------
+
+Detailed routing of top-pass-1 went from 23,698 violations after the first iteration to 16,010, 15,295 and 13,737 after the fourth, about six minutes an iteration. After the fourth::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Rect Only            0      0      0      0      0      0      0      0   6172      0      0
+   Short               59     12    249      3     75      6    115      0   2043   1768    385
+   eolKeepOut          78      0    209      0    208      0    132      0   1035      0    453
+
+The router had warned of 474 tile pins each of u_tile4 and u_tile5 off the tracks (and 52 of u_tile6 before its message limit), all on M6: the south row of tiles is mirrored, and the track search puts a mirrored tile's M4 pins on the top's tracks, which leaves its M6 pins 8 nm off them. With the kit's offsets (M4 at 12 nm on a 48 nm pitch, M6 at 16 nm on 64 nm) no tile height aligns both layers in both orientations. The tile's edge pins now all lie on M4 (commit bf5a75e), one track in five, and both levels are built again: tile-pass-4 from the tile's floorplan, and top-pass-2 on tile-pass-4's clock tree model. The run was ended in its fifth iteration.
+
+Netlist names and a scan shift trial (top-pass-1, global route)
+---------------------------------------------------------------
+
+A Verilog netlist written from top-pass-1's global-route database did not compile in Icarus: 287 nets share their names with the instances that drive them (the clock step names a buffer and its net alike: ``clock_delay_N``, ``clock_leaf_*``, ``clock_cluster_*``). With those renamed, the simulation shifted seven of the eight chains and ran on without end: the divided clock's net had kept the name ``s_axi_aclk`` after the forwarded clock port moved to the net of its own buffer, so the netlist drove the port from both buffers and the aclk chain's clock was unknown. The final report hook now renames any net that shares a name with an instance or with a port of another net (flow/top/final.tcl), and the scan shift bench fails once its slowest chain has had twice the cycles that it needs. On the renamed global-route netlist, with the tiles standing in as chain models of 2,058 flops each::
+
+   chain 7: 713 shifts checked at 1431500
+   chain 0: 9619 shifts checked at 9624000
+   ...
+   chain 2: 10930 shifts checked at 10935000
+   SCAN SHIFT PASS
