@@ -26,5 +26,8 @@ set_io_pin_constraint -pin_names {s_axi_* rst_n test_mode scan_*} -region bottom
 # Put results on the east edge, beside the east strip
 set_io_pin_constraint -pin_names {res_*} -region right:[expr { $die_height / 4 }]-[expr { 3 * $die_height / 4 }]
 
-# Place the pins now, so that global placement starts from them
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Place the pins now, so that global placement starts from them, at least four tracks apart
+# At the default spacing the pin placer packed the 318 job and fill pins into 19 um of the west edge (40.0 to
+# 59.1 um), every second track, and detailed routing kept 3,569 violations after six iterations, all but 5 of
+# them within 10 um of the west edge beside those pins (top-pass-2's detailed route, iteration report 5).
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
