@@ -4,6 +4,11 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Keep the pins four tracks apart when the placement step places them again after its first pass
+# The floorplan's spacing does not carry over: top-pass-3's first try placed the 318 job and fill pins in the
+# same 19 um of the west edge as top-pass-2, where detailed routing had kept 3,569 violations.
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
 # Repair slew and capacitance with margins, for the rise from estimated to extracted parasitics (as in the tile,
 # where tile-pass-3 failed the slow corner's slew limit on 240 pins after routing without them)
 export SLEW_MARGIN = 25
