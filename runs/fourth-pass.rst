@@ -106,3 +106,28 @@ A Verilog netlist written from top-pass-1's global-route database did not compil
    ...
    chain 2: 10930 shifts checked at 10935000
    SCAN SHIFT PASS
+
+Tile-pass-4 and top-pass-2
+--------------------------
+
+tile-pass-4 (commits bf5a75e and d8b8673: edge pins on M4 alone, slew and capacitance margins) reran the tile from its floorplan. The placement repair inserted 336 buffers in 127 nets, and the tree stage's repair of the held nets 80 buffers in 40 nets (42 slew violations against the margin); the tree stage ended at +20.61 ps of setup and +14.76 ps of hold with 4,564 hold buffers.
+
+top-pass-2 (d8b8673), built on tile-pass-4's clock tree model, balanced its tree to 657.8 ps (the model's own insertion 266.7 ps). Global route: no overflow, 385,416 um. Its repair stage: slow session -146.91 to -7.74 ps (121 slew violations found against the margin, 33 buffers in 59 nets), both corners -9.18 ps of setup and +3.25 ps of hold, fast session +5.12 ps of hold (26 hold buffers). Own timing at SS: -9.2 ps (TNS -25.0 ps) at ``u_dispatcher.credit_in_q``, then two fill slot gate enables.
+
+The router reported no tile pin off the tracks, and the M6 violations were gone: 12,394 violations after the first iteration, 5,709, 5,283, 3,716, then 3,625, 3,569 and 3,507 twice. The iteration report after the sixth iteration put all but 5 of its 3,569 violations within 10 um of the west edge, between 35 and 60 um up: the pin placer had packed the 318 job and fill pins into 19 um of that edge (40.0 to 59.1 um), every second track, although the constraint allowed 4 to 59 um. The run was ended in its ninth iteration. The pins are now kept four tracks apart, in the floorplan's and in the placement step's pin placement (commits 1af447f and a532bcd; the first alone did not carry over, since the placement step places the pins again), and span 20.9 to 59.1 um in top-pass-3.
+
+Tile sign-off on tile-pass-4 (signoff-tile-5)
+---------------------------------------------
+
+tile-pass-4 routed to no violation (the last 11 cleared in the router's ninth iteration), and ``signoff run signoff/tile.toml --record -j 6`` ran whole on it, 13 minutes::
+
+   SIGNOFF FAIL tile (not signed off): 26 passed; failed: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   slew/func/SS: 50 pins over; worst u_locate.out_side[2]$_DFFE_PP__clone5/SE 0.4394 ns (at most 0.32)
+   slew/func/FF: 48 pins over; worst u_locate.out_side[2]$_DFFE_PP__clone5/SE 0.4392 ns (at most 0.32)
+
+Setup +20.8 ps, hold +8.3 ps, port skew 11.2 ps at most, IR drop 0.16% on each rail, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20; DRC, LVS, equivalence and gate simulation passed. The margins cleared the lattice file's rows, and what is left are SE pins on the scan enable tree and the lattice file's clock gates, over the limit in every corner alike, so not a matter of corners or estimates. The path from ``scan_en`` to the worst pin, timed with the case analysis taken off::
+
+   43   92.0   39.0   56.6 1221.1 v load_slew14338/Y (BUFx16f_ASAP7_75t_R)
+              429.6  143.8 1364.9 v u_locate.out_side[2]$_DFFE_PP__clone5/SE (SDFHx1_ASAP7_75t_L)
+
+The tree stage had built that tree on placement estimates, and the flow's repair after global routing, which sees the routes, left constant nets alone. The tile's global route hook now runs that repair with the held ports free and puts the case analysis back before the timing repair (flow/tile/route.tcl): in tile-pass-5 it found 102 slew violations against the margin and inserted 193 buffers in 97 nets. tile-pass-5 reruns the tile from its global route.

@@ -6,3 +6,19 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M6 0.2
+
+# Repair the held nets with the others at global route, where the routes show their length
+# The functional constraints hold scan_en at 0, so the flow's repair after global routing left its nets alone,
+# and the tree stage's repair of them, on placement estimates, left 46 to 50 SE pins over the 320 ps slew limit
+# in each corner once routed (up to 439 ps behind a 144 ps wire, signoff-tile-5). The flow's repair of
+# slew and capacitance runs here with the case analysis taken off, and its timing repair with it back on.
+rename repair_design_helper repair_design_helper_flow
+proc repair_design_helper { } {
+  foreach port_name $::env(FREE_HELD_PORTS) {
+    unset_case_analysis [get_ports $port_name]
+  }
+  repair_design_helper_flow
+  foreach port_name $::env(FREE_HELD_PORTS) {
+    set_case_analysis 0 [get_ports $port_name]
+  }
+}
