@@ -131,3 +131,17 @@ Setup +20.8 ps, hold +8.3 ps, port skew 11.2 ps at most, IR drop 0.16% on each r
               429.6  143.8 1364.9 v u_locate.out_side[2]$_DFFE_PP__clone5/SE (SDFHx1_ASAP7_75t_L)
 
 The tree stage had built that tree on placement estimates, and the flow's repair after global routing, which sees the routes, left constant nets alone. The tile's global route hook now runs that repair with the held ports free and puts the case analysis back before the timing repair (flow/tile/route.tcl): in tile-pass-5 it found 102 slew violations against the margin and inserted 193 buffers in 97 nets. tile-pass-5 reruns the tile from its global route.
+
+Top-pass-3 (a532bcd)
+--------------------
+
+top-pass-3 reran the top from its floorplan with the pins four tracks apart (20.9 to 59.1 um on the west edge), on tile-pass-4's clock tree model, in a build folder of its own. Global route: no overflow, 380,428 um. Its repair stage: slow session +6.11 ps after repair, both corners +6.46 ps of setup and +4.52 ps of hold, fast session +5.11 ps of hold. Own timing at SS on the repaired database: +6.5 ps, no endpoint failing (``u_fill_buffer.query_waiting``, then a lattice bank's write data pin).
+
+Detailed routing: 9,661 violations after the first iteration, then 2,777, 1,868, 676, 586, 568, 444, 409, 408, ..., 129 after the twelfth and 97 after the thirteenth; from the twentieth on it stayed between 29 and 43. The iteration report after the twentieth iteration lists 31, every one of them at the west edge of u_tile0 or u_tile4 (x = 55.2 to 55.4 um): spacing and end-of-line rules between top wires and the tile's edge, and two shorts on M3 and M5, at lane, bus and bank read data nets and one gated clock net.
+
+Own checks on tile-pass-4's final netlist (make check-stage-timing, check-register-fanout, scan-shift tile):
+
+* stage timing: 38 of 39 stages within 60% to 100% of the period at SS; secant span at 52.7% (``u_secant_unit.request_valid`` to a ``span_slot`` clone), FAIL.
+* register fanout: largest 24 loads (``u_interpolate.difference_a[8]``), 0 of 8,232 register outputs over 24, PASS.
+* scan shift: four chains of 2,058 flops shifted intact on the routed netlist, SCAN SHIFT PASS.
+* check-tile on its placement: utilization 55.5%, SLVT 10.2%, 960 pins on their planned edges and layers, PASS; check-top on top-pass-2's placement: utilization 48.4%, SLVT 5.2%, channels at most 6.048 um, PASS.

@@ -417,3 +417,53 @@ Records
      - 0
      - 13,737 after the fourth iteration
      - mirrored tiles' M6 pins off the tracks
+   * - tile-pass-4
+     - d8b8673
+     - tile
+     - views
+     - +20.8 (sign-off)
+     - 
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - edge pins on M4; slew margins
+   * - signoff-tile-5
+     - d8b8673 layout, 67bd52a checkout
+     - tile
+     - sign-off, whole, recorded
+     - +20.8
+     - 
+     - +8.3
+     - 
+     - 0
+     - SIGNOFF FAIL: slew on 46 to 50 SE pins a corner (up to 439.4 ps)
+   * - top-pass-2
+     - d8b8673
+     - top
+     - detailed route, ninth iteration (ended)
+     - -9.2 (own, SS, global route)
+     - -25.0
+     - +5.1 (flow, FF)
+     - 0
+     - 3,507 after the eighth iteration
+     - job and fill pins packed into 19 um
+   * - top-pass-3
+     - a532bcd
+     - top
+     - detailed route (see runs/fourth-pass.rst)
+     - +6.5 (own, SS, global route)
+     - 0
+     - +5.1 (flow, FF)
+     - 0
+     - about 30 after the twentieth iteration
+     - on tile-pass-4's clock tree model
+   * - tile-pass-5
+     - 67bd52a
+     - tile
+     - detailed route (see runs/fourth-pass.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan enable nets repaired at global route; separate build folder
