@@ -203,14 +203,14 @@ help:
 test:
 	python3 -m pytest -q model
 
-# Placement pictures
+# Layout pictures of the routed levels
 .PHONY: pictures
 pictures:
 	mkdir -p $(BUILD_ROOT)/pictures runs/pictures
 	PICTURE_ODB=$(BUILD_ROOT)/tile/6_final.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/tile.def openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/tile.def --png runs/pictures/tile_route.png --width 420
-	PICTURE_ODB=$(BUILD_ROOT)/top/4_cts.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/views/sado_tile.lef --png runs/pictures/top_cts.png --width 800
+	PICTURE_ODB=$(BUILD_ROOT)/top/6_final.odb PICTURE_DEF=$(BUILD_ROOT)/pictures/top.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD_ROOT)/pictures/top.def --lef $(BUILD_ROOT)/tile/views/sado_tile.lef --png runs/pictures/top_route.png --width 800
 
 # Sign-off
 # Build both levels to GDS, run the sign-off command on each, then the own checks, and fail at the end if any step failed.
