@@ -2,6 +2,9 @@
 include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
+# Give the tools three times their time-outs: the top streams and checks eight copies of the tile
+patience = 3
+
 # The tile's sign-off views, written once per corner after the tile is routed
 [vars]
 tile_views = "build/tile/views"
