@@ -145,3 +145,10 @@ Own checks on tile-pass-4's final netlist (make check-stage-timing, check-regist
 * register fanout: largest 24 loads (``u_interpolate.difference_a[8]``), 0 of 8,232 register outputs over 24, PASS.
 * scan shift: four chains of 2,058 flops shifted intact on the routed netlist, SCAN SHIFT PASS.
 * check-tile on its placement: utilization 55.5%, SLVT 10.2%, 960 pins on their planned edges and layers, PASS; check-top on top-pass-2's placement: utilization 48.4%, SLVT 5.2%, channels at most 6.048 um, PASS.
+
+Where the pass stood at its sixth hour
+--------------------------------------
+
+* top-pass-3's detailed routing was in its 44th iteration with 27 violations, all at the west edge of the first tile column. From iteration 20 on, the count moved only between 43 and 27, while each of the router's stubborn-tile iterations took longer (ten minutes for the 44th). The remaining violations are spacing and end-of-line rules between top wires and the tile's obstruction at its edge pins, which points at the tile's abstract (written from its clock tree stage) rather than at congestion.
+* tile-pass-5 (scan enable nets repaired at global route) was in detailed routing with 5 violations left, in a build folder of its own; its sign-off run (signoff-tile-6) follows it, in a separate checkout whose pending file leaves out the tile's slew row.
+* runs/pictures/tile_route.png now shows tile-pass-4 routed.
