@@ -152,3 +152,23 @@ Where the pass stood at its sixth hour
 * top-pass-3's detailed routing was in its 44th iteration with 27 violations, all at the west edge of the first tile column. From iteration 20 on, the count moved only between 43 and 27, while each of the router's stubborn-tile iterations took longer (ten minutes for the 44th). The remaining violations are spacing and end-of-line rules between top wires and the tile's obstruction at its edge pins, which points at the tile's abstract (written from its clock tree stage) rather than at congestion.
 * tile-pass-5 (scan enable nets repaired at global route) was in detailed routing with 5 violations left, in a build folder of its own; its sign-off run (signoff-tile-6) follows it, in a separate checkout whose pending file leaves out the tile's slew row.
 * runs/pictures/tile_route.png now shows tile-pass-4 routed.
+
+top-pass-3's routing ended
+--------------------------
+
+The 44th iteration (stubborn tiles) had run for over 20 minutes at 27 violations when the run was ended at 03:28, since the rest of its 64 iterations, the final stage and a whole sign-off run could not end within the session. top-pass-3 therefore has no routed database. The 27 sit where the top's wires reach the M4 edge pins of u_tile0 and u_tile4: the tile's abstract (flow/top/tile_views.tcl, and flow/common/views.tcl for the routed views) is written with ``-bloat_occupied_layers``, so its obstructions fill M1 to M6 right up to the tile's edge beside every pin, and a wire or via of the top on M2, M3, M5 or M6 next to a pin breaks spacing or end-of-line rules against them. Not yet tried: routing blockages on the layers other than M4 in a strip along the tiles' pin edges at the top, or an abstract whose obstructions stop short of the pin edges.
+
+Tile-pass-5 signed off (signoff-tile-6, signoff-tile-7)
+-------------------------------------------------------
+
+tile-pass-5 (67bd52a: the scan enable nets repaired with the others at global route) routed to no violation in a build folder of its own. Its whole sign-off run in a separate checkout of 455d384, whose pending file left out the tile's slew row (signoff-tile-6, 15 minutes)::
+
+   SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check was not applicable there, since that checkout has no locked limits beside it to compare. Setup +22.5 ps (``u_interpolate.read_d0[0]`` to ``difference_a[10]``), hold +8.1 ps, slew 264.6 ps at worst with no pin over, port skew 11.5 ps at most, IR drop 0.16% on VDD and 0.17% on VSS, 23.01 mW at TT on the workload, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20, 46,983 cells. tile-pass-5 then replaced tile-pass-4 in the main build folder, the tile's slew row left signoff/pending, and the sign-off run was repeated whole in the main checkout with --record (signoff-tile-7).
+
+The repeated run in the main checkout (working tree of 7eb535f with the tile's slew row removed from signoff/pending, ``signoff run signoff/tile.toml --record -j 8``, 12 minutes)::
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with the lock check passing and the same figures as signoff-tile-6; runs/signoff.csv took them. Own checks on tile-pass-5's final netlist: register fanout PASS (largest 24 loads, 0 of 8,232 outputs over 24), stage timing FAIL on the secant span stage (52.7%, the other 38 within 60% to 100%), scan shift PASS (four chains, 2,698 shifts each checked). runs/pictures/tile_route.png shows tile-pass-4, whose placement tile-pass-5 shares up to its global route; runs/pictures/top_cts.png now shows top-pass-3 after the clock tree.

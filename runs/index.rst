@@ -450,20 +450,40 @@ Records
    * - top-pass-3
      - a532bcd
      - top
-     - detailed route (see runs/fourth-pass.rst)
+     - detailed route, 44th iteration (ended)
      - +6.5 (own, SS, global route)
      - 0
      - +5.1 (flow, FF)
      - 0
-     - about 30 after the twentieth iteration
+     - 27 after the 43rd iteration
      - on tile-pass-4's clock tree model
    * - tile-pass-5
      - 67bd52a
      - tile
-     - detailed route (see runs/fourth-pass.rst)
+     - views
+     - +22.5 (sign-off)
      - 
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - scan enable nets repaired at global route; now in the main build folder
+   * - signoff-tile-6
+     - 67bd52a layout, 455d384 checkout (tile slew row left out of pending)
+     - tile
+     - sign-off, whole
+     - +22.5
      - 
+     - +8.1
      - 
+     - 0
+     - SIGNOFF PASS; lock not applicable in that checkout
+   * - signoff-tile-7
+     - 67bd52a layout, 7eb535f checkout (tile slew row removed)
+     - tile
+     - sign-off, whole, recorded
+     - +22.5
      - 
+     - +8.1
      - 
-     - scan enable nets repaired at global route; separate build folder
+     - 0
+     - SIGNOFF PASS
