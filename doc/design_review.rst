@@ -47,7 +47,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - In shift mode chain data on the core reset synchronizer clears the divider, so the ``aclk`` chains get fewer clocks than the tester counts.
      - high
      - The synchronizers are out of the chains and pass the reset pin in ``test_mode``. The divider runs in ``test_mode``.
-     - The scan shift simulation (``make scan-shift``), with long runs of zeros. It has shifted the tile's chains; the top's chains have not been shifted yet.
+     - The scan shift simulation (``make scan-shift``), with long runs of zeros. It has shifted the tile's chains on the routed tile. The top's eight chains, the ``aclk`` chain among them, shifted intact on a netlist of the top's global route with the tiles standing in as chain models; the top has no final netlist yet.
    * - R8
      - Two evaluators need more read ports, collide in the resample unit and leave fills too few bank cycles.
      - medium
