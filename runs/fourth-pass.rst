@@ -172,3 +172,8 @@ The repeated run in the main checkout (working tree of 7eb535f with the tile's s
    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 with the lock check passing and the same figures as signoff-tile-6; runs/signoff.csv took them. Own checks on tile-pass-5's final netlist: register fanout PASS (largest 24 loads, 0 of 8,232 outputs over 24), stage timing FAIL on the secant span stage (52.7%, the other 38 within 60% to 100%), scan shift PASS (four chains, 2,698 shifts each checked). runs/pictures/tile_route.png shows tile-pass-4, whose placement tile-pass-5 shares up to its global route; runs/pictures/top_cts.png now shows top-pass-3 after the clock tree.
+
+Routing strips beside the tiles' pin edges (trial, then top-pass-4)
+-------------------------------------------------------------------
+
+A trial in a scratch folder took top-pass-3's clock tree database, added routing obstructions 0.2 um wide on M2, M3, M5 and M6 beside the west and east edges of every tile (64 in all), and ran the flow's global and detailed routing on 14 threads without the repair stage and with at most 12 iterations. Detailed routing went from 4,738 violations after the first iteration to 697, 490, 20, 3, 3 and none after the seventh, in 12.5 minutes. The strips are now part of the top's global route hook (flow/top/route.tcl), and top-pass-4 reruns top-pass-3 from its global route with them and the repair stage, on eight threads, merging tile-pass-5's layout.

@@ -16,3 +16,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Route layers: non-default rule taken off $cleared clock nets"
+
+# Keep the top's wires on M2, M3, M5 and M6 out of a 0.2 um strip beside each tile's west and east edges
+# The tile's abstract fills M1 to M6 with obstructions right up to its edge pins, which lie on M4. In
+# top-pass-3 the router brought wires and vias of those layers up to the edge and kept 27 violations of
+# spacing and end-of-line rules there until its 44th iteration, when it was ended. With these strips, top-pass-3's
+# tree stage routed to no violation in 7 iterations (a trial in a scratch folder, without the repair stage).
+# Cells keep 2 um from the macros, so the strips cover no cell pin.
+set route_block [ord::get_db_block]
+set route_tech [[ord::get_db] getTech]
+set strip [ord::microns_to_dbu 0.2]
+set strips 0
+foreach inst [$route_block getInsts] {
+  if { [[$inst getMaster] getName] ne "sado_tile" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M2 M3 M5 M6} {
+    set layer [$route_tech findLayer $layer_name]
+    odb::dbObstruction_create $route_block $layer [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $route_block $layer [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
+    incr strips 2
+  }
+}
+if { $strips != 64 } {
+  utl::error FLW 9701 "Expected 64 routing strips beside 8 tiles, made $strips"
+}
+puts "Route layers: $strips routing obstructions beside the tiles' pin edges"
