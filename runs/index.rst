@@ -487,3 +487,23 @@ Records
      - 
      - 0
      - SIGNOFF PASS
+   * - top-pass-4
+     - a7202d8
+     - top
+     - detailed route (running at the session's end)
+     - +5.3 (flow, SS, global route)
+     - 
+     - +5.0 (flow, FF)
+     - 0
+     - 2,256 after the second iteration
+     - routing strips beside the tiles' pin edges; tile-pass-5's layout
+   * - top-strip-trial
+     - a7202d8 (hook), scratch folder
+     - top
+     - detailed route, no repair stage, 14 threads
+     - 
+     - 
+     - 
+     - 0
+     - 0 after the seventh iteration
+     - top-pass-3's clock tree database with the strips

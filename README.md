@@ -65,7 +65,7 @@ Closed so far:
 
 Open, each with its figure in `signoff/pending` or in runs/fourth-pass.rst:
 
-- The top has no routed database: top-pass-3's detailed routing stayed at 27 to 43 violations from its twentieth iteration on, all where its wires meet the first tile column's edge pins, and was ended in its 44th iteration. The tile's abstract fills M1 to M6 with obstructions up to its edge (runs/fourth-pass.rst). So the top has no GDS, sign-off run, flat timing, clock check across both levels or scan shift on its final netlist.
+- The top has no routed database: top-pass-3's detailed routing stayed at 27 to 43 violations from its twentieth iteration on, all where its wires meet the first tile column's edge pins, against the tile abstract's obstructions, and was ended in its 44th iteration. Routing strips beside the tiles' pin edges (a7202d8) let a trial route top-pass-3's clock tree database to no violation in seven iterations; top-pass-4, with them, was still in detailed routing at the session's end. So the top has no GDS, sign-off run, flat timing, clock check across both levels or scan shift on its final netlist.
 - The tile's secant span stage is at 52.7% of the period, under the 60% floor (RTL unchanged).
 - The top's clock insertion: branches balanced to 657.8 ps at SS (estimate) against 600 ps; the trunk alone takes the far tile's pin to about 374 ps.
 - RTL freeze is not declared, because the top's sign-off has not run whole.
