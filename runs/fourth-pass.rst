@@ -178,4 +178,4 @@ Routing strips beside the tiles' pin edges (trial, then top-pass-4)
 
 A trial in a scratch folder took top-pass-3's clock tree database, added routing obstructions 0.2 um wide on M2, M3, M5 and M6 beside the west and east edges of every tile (64 in all), and ran the flow's global and detailed routing on 14 threads without the repair stage and with at most 12 iterations. Detailed routing went from 4,738 violations after the first iteration to 697, 490, 20, 3, 3 and none after the seventh, in 12.5 minutes. The strips are now part of the top's global route hook (flow/top/route.tcl), and top-pass-4 reruns top-pass-3 from its global route with them and the repair stage, on eight threads, merging tile-pass-5's layout.
 
-top-pass-4's repair stage (at global route, with the strips): slow session +5.27 ps of setup after repair, both corners +4.83 ps of hold, fast session +5.03 ps of hold. Its detailed routing on eight threads had 9,051 violations after the first iteration and 2,256 after the second when this record was written; it was still running at the session's end, so the top has no routed database from this pass.
+top-pass-4's repair stage (at global route, with the strips): slow session +5.27 ps of setup after repair, both corners +4.83 ps of hold, fast session +5.03 ps of hold. Its detailed routing on eight threads went 9,051, 2,256, 1,736, 600, 495, 360, 326, 319, 315, 315, 147 and 88 violations after its first twelve iterations (36 minutes), slower than the trial on fourteen threads without the repair stage; it was still running at the session's end, so the top has no routed database from this pass.

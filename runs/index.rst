@@ -495,7 +495,7 @@ Records
      - 
      - +5.0 (flow, FF)
      - 0
-     - 2,256 after the second iteration
+     - 88 after the twelfth iteration
      - routing strips beside the tiles' pin edges; tile-pass-5's layout
    * - top-strip-trial
      - a7202d8 (hook), scratch folder
