@@ -179,3 +179,13 @@ Routing strips beside the tiles' pin edges (trial, then top-pass-4)
 A trial in a scratch folder took top-pass-3's clock tree database, added routing obstructions 0.2 um wide on M2, M3, M5 and M6 beside the west and east edges of every tile (64 in all), and ran the flow's global and detailed routing on 14 threads without the repair stage and with at most 12 iterations. Detailed routing went from 4,738 violations after the first iteration to 697, 490, 20, 3, 3 and none after the seventh, in 12.5 minutes. The strips are now part of the top's global route hook (flow/top/route.tcl), and top-pass-4 reruns top-pass-3 from its global route with them and the repair stage, on eight threads, merging tile-pass-5's layout.
 
 top-pass-4's repair stage (at global route, with the strips): slow session +5.27 ps of setup after repair, both corners +4.83 ps of hold, fast session +5.03 ps of hold. Its detailed routing on eight threads went 9,051, 2,256, 1,736, 600, 495, 360, 326, 319, 315, 315, 147 and 88 violations after its first twelve iterations (36 minutes), slower than the trial on fourteen threads without the repair stage; it was still running at the session's end, so the top has no routed database from this pass.
+
+Review of the last changes (git diff 1af447f)
+---------------------------------------------
+
+Read: Makefile, flow/tile/route.tcl, flow/top/place.mk, flow/top/route.tcl, signoff/top.toml. Not re-read in this review: the record and README changes, and the files changed before 1af447f.
+
+* Written again: the tile's global route wrapper (flow/tile/route.tcl) frees and re-holds the held ports with loops of its own, where flow/common/free_held_ports.tcl (freeing, with its checks) and flow/common/repair_held_nets.tcl (holding at 0 again) already do the same. Not mended here: both files are inputs of stages whose content-keyed stamps tile-pass-5 and top-pass-4 were built under, so a mend would rerun the tile from its global route. It is the first thing to mend at the next tile rebuild.
+* Wrong depth: the wrapper repairs the scan enable nets around a case analysis that the flow's constraints need not carry; holding scan_en only in the sign-off modes and leaving it free in the flow's SDC would make the free/re-hold scripts unnecessary, but changes what the flow times. Likewise the top's routing strips work around the tile abstract's obstructions, which fill M1 to M6 up to the pin edges (``-bloat_occupied_layers``); an abstract with obstructions cut back at the pin edges would fix it where it arises. Neither was tried.
+* Makefile: ``make pictures`` now draws the top from its routed database, which this pass did not produce, so the target fails until the top is routed; runs/pictures/top_cts.png was drawn by hand with the same scripts from top-pass-3's clock tree database.
+* Nothing found more complicated than it needs to be, and no work done twice in a run.
