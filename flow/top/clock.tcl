@@ -25,6 +25,43 @@ proc pin_latency { iterm } {
   return $value
 }
 
+# Find the late latency of a pin at the slow corner in ps
+proc pin_late_latency { iterm } {
+  set pin [get_pins [db_pin_name $iterm]]
+  set value 0.0
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if { $corner eq "slow" && $edge eq "rise" } {
+      set value [expr { max($value, $time * 1e12) }]
+    }
+  }
+  return $value
+}
+
+# Find the mean latency of the divided clock's flops at the slow corner, as pin_latency counts it
+# With both corners loaded, the early latency of a divided clock takes the fast corner's delay up to its divider
+# (aclk's flops read 672 ps midway where they lie near 900 ps late, top-pass-5 after the tree). Its late latency is
+# right. So the flops are counted from the divider's clock pin, with the late delay from there scaled by the
+# divider pin's own ratio of midway to late latency, which the same derates give.
+proc divided_latency { iterms divider } {
+  sta::worst_slack_cmd max
+  set divider_mid [pin_latency $divider]
+  set divider_late [pin_late_latency $divider]
+  if { $divider_late <= 0.0 } {
+    utl::error FLW 9403 "No late latency at the divider's clock pin [db_pin_name $divider]"
+  }
+  set ratio [expr { $divider_mid / $divider_late }]
+  set total 0.0
+  foreach iterm $iterms {
+    set late [pin_late_latency $iterm]
+    if { $late <= $divider_late } {
+      utl::error FLW 9404 "[db_pin_name $iterm] has [format %.1f $late] ps of late latency, no more than the divider's"
+    }
+    set total [expr { $total + $divider_mid + ($late - $divider_late) * $ratio }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
 proc mean_latency { iterms } {
   sta::worst_slack_cmd max
   set total 0.0
@@ -315,7 +352,7 @@ $divider disconnect
 lassign [trunk_tap divider [$clock_block findNet [lindex $::trunk_nets 0 1]]] divider_input divider_net
 $divider connect $divider_net
 estimate_parasitics -placement
-delay_group "divider" [list $divider_input] {mean_latency $aclk_pins} $target
+delay_group "divider" [list $divider_input] {divided_latency $aclk_pins $divider} $target
 
 # Drive the forwarded clock port from a buffer by the port, delayed to the aclk flops
 # The AXI budgets count from this port, so it must switch with the registers that meet them.
@@ -331,8 +368,8 @@ set forward_net [odb::dbNet_create $clock_block clock_forward]
 [$forward findITerm Y] connect $forward_net
 $forward_port connect $forward_net
 estimate_parasitics -placement
-set aclk_mean [mean_latency $aclk_pins]
-delay_group "forwarded clock" [list [$forward findITerm A]] {mean_latency [list [$forward findITerm Y]]} $aclk_mean
+set aclk_mean [divided_latency $aclk_pins $divider]
+delay_group "forwarded clock" [list [$forward findITerm A]] {divided_latency [list [$forward findITerm Y]] $divider} $aclk_mean
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1

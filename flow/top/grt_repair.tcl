@@ -4,7 +4,7 @@
 # corner's latency up to its divider at the fast corner too, so the flow saw -467.8 ps of hold at the AXI reset
 # synchronizer where the fast corner alone has -12.4 ps (top-grt-10 after the tree), and could repair neither.
 # The flow's repair at global route is therefore skipped (SKIP_INCREMENTAL_REPAIR), and this script repairs
-# setup with the slow corner alone (REPAIR_CORNER = slow), then hold with both corners loaded and the divided
+# setup and then hold with the slow corner alone (REPAIR_CORNER = slow), then hold with both corners loaded and the divided
 # clocks' hold paths left out (REPAIR_CORNER = both), then the divided clocks' hold with the fast corner alone
 # (REPAIR_CORNER = fast), each on the global-route database, which it rewrites. With only the first and the last
 # session (top-grt-12), the fast corner's hold repair could not see setup and took the slow corner's setup from
@@ -36,6 +36,12 @@ if { $corner eq "both" } {
   set divided [get_clocks {aclk s_axi_aclk}]
   set_false_path -hold -from $divided
   set_false_path -hold -to $divided
+} else {
+  # With one corner loaded, time hold between clk and aclk, which the tree stage left out of the flow's
+  # constraints for the mixed corners' sake (flow/top/clock.tcl). Kept there, no session repaired those paths,
+  # and top-pass-5 had -127 ps at SS and -51 ps at FF on them at global route (own timing, one corner a session).
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks aclk]
+  unset_path_exceptions -hold -from [get_clocks aclk] -to [get_clocks clk]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -57,6 +63,8 @@ if { $corner eq "slow" } {
   # The flow's repair after global routing is skipped, so slew and capacitance are repaired here on the routes
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+  # Sign-off times hold at the slow corner too, and the session with both corners leaves out the divided clocks
+  repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -verbose
 }

@@ -1,0 +1,40 @@
+===========
+Fifth pass
+===========
+
+This pass rebuilds the top from synthesis on tile-pass-5's routed views (LEF, Liberty per corner, netlist), with the routing strips of a7202d8, routes it to the end, and runs the sign-off command on it.
+
+top-pass-5: the top on the routed tile views
+--------------------------------------------
+
+``make top-gds NUM_CORES=8`` in the main build folder, on HEAD 50cf6e2, reran the top from synthesis, since the tile's routed views now exist (tile-pass-5). The tree stage counted the tiles' flops with the routed views' own insertion of 278.1 ps (the clock tree model had 266.7) and balanced every branch to 667.8 ps at SS (estimate). Global route: no overflow, 369,472 um. Repair stage: slow session +5.02 ps of setup, both corners +5.12 ps of hold, fast session +5.12 ps of hold (flow figures).
+
+Own timing on the repaired global-route database, one corner a session with the committed functional constraints and the clocks propagated (estimate)::
+
+   SS  setup  +5.0 ps
+   SS  hold   -251.8 ps  u_axi_slave.s_axi_rdata[28]/SI (aclk), from scan_in[7]
+              -127.3 ps  u_axi_slave.s_axi_rdata[0]/D (aclk), from u_axi_slave.read_sample_q[0] (clk)
+   FF  hold   -114.2 ps worst, -51.1 ps at u_axi_slave.s_axi_rdata[0]/D
+
+Diagnosis. At SS the hub's flop ``read_sample_q[0]`` is clocked at 695.6 ps, the divider's clock pin at 711.3 ps, and the aclk flop ``s_axi_rdata[0]`` at 928.2 ps: aclk reaches its flops about 217 ps after the divider's own clock pin (the divider's clock to output, an inverter, the aclk buffer and aclk's two tree levels), about 230 ps after the clk flops it trades data with. The tree stage (flow/top/clock.tcl) delays the divider until the mean latency of aclk's flops reaches the balance target, and it had reported 663.7 ps against 667.8 ps. Its tree session loads the slow and the fast corner together, and there a divided clock's early latency takes the fast corner's delay up to the divider: on top-pass-5's tree database, aclk's flops read 672.3 ps midway between early and late with both corners loaded, and 832.8 ps with the slow corner alone. Their late latency is the same in both sessions. So the divider's chain of delay buffers was about nine buffers too long.
+
+The clk-to-aclk crossings were also repaired by no session. The tree stage leaves hold between clk and aclk out of the flow's constraints (the mixed corners would pad about a hundred crossings that are met one corner at a time), and the repair stage after global route read those constraints in its one-corner sessions too.
+
+Fixes (flow/top/clock.tcl and flow/top/grt_repair.tcl):
+
+* The divider and the forwarded clock are balanced with aclk's flops counted from the divider's clock pin: the divider pin's midway latency, plus each flop's late latency beyond the divider's, scaled by the divider pin's own ratio of midway to late latency. On top-pass-5's tree database this gives 834.4 ps with both corners loaded and with the slow corner alone, against 832.8 ps for the plain midway mean with the slow corner alone.
+* The repair stage's one-corner sessions take the hold exceptions between clk and aclk off again (unset_path_exceptions), so the fast session repairs those crossings, and the slow session now repairs hold after setup, since sign-off times hold at SS too and the session with both corners leaves the divided clocks out.
+
+top-pass-6: the divider balanced
+--------------------------------
+
+top-pass-6 reran the top from synthesis with both fixes in a build folder of its own (/var/cache/sado-rti/build6, with a copy of tile-pass-5), on cores 8 to 14 beside top-pass-5's detailed routing. The tree stage now delays the divider by 24 buffers (33 before): aclk's flops at 664.4 ps against 667.8 ps (estimate). Global route: no overflow. Repair stage: slow session +4.17 ps of setup and +6.31 ps of hold after repair (23 hold buffers), both corners +5.13 ps of hold (78), fast session +5.13 ps of hold (55), flow figures.
+
+Own timing on the repaired global-route database, one corner a session, clocks propagated (estimate)::
+
+   func  SS  setup +4.2 ps   hold +10.3 ps
+   func  FF  hold  -0.0 ps   u_fill_buffer.g_slot[3].slot_address_q[6]/D
+   shift SS  hold  +14.3 ps
+   shift FF  hold  -11.8 ps  u_job_queue.skid_data_q[26]/D from job_data[26]; -7.0 ps at u_core_reset_sync's reset pins
+
+The crossings between clk and aclk now have hold slack of +12.4 ps and more at FF. In the shift mode, the port budgets count from another register (``bus_data_q[136]``, clocked at 395.6 ps at FF, where the functional mode's reference lies later): OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en held high the gated registers leave the mean arrival in this session. The flow repairs hold in the functional mode only.
