@@ -110,7 +110,7 @@ check-tile: tile-place
 	$(call check_constraints,tile,3_place,shift)
 
 # Top
-.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-final top-gds check-top
+.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-eco top-final top-gds check-top
 
 # Model the tile from its clock tree stage until its routed sign-off views exist, one corner a session
 # Figures of the top that rest on this model are estimates: it has the tile's clock insertion before routing.
@@ -149,27 +149,41 @@ top-global-route: top-cts
 	$(call stage,top,global-route,cts,flow/top/route.mk flow/top/route.tcl,\
 		$(call orfs,top) do-5_1_grt)
 
-# Repair timing on the global routes: setup at the slow corner alone, hold with both corners but without the
-# divided clocks, then their hold at the fast corner alone (flow/top/grt_repair.tcl says why)
+# Repair timing on the global routes: setup and hold at the slow corner alone, hold with both corners but without
+# the divided clocks, then hold at the fast corner alone in each mode (flow/top/grt_repair.tcl says why)
 top_grt_repair = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_repair.tcl \
-	RUN_LOG_NAME_STEM=5_1_grt_repair_$(1) REPAIR_CORNER=$(1) \
-	GRT_REPAIR_SETUP_MARGIN=5 GRT_REPAIR_HOLD_MARGIN=5
+	RUN_LOG_NAME_STEM=5_1_grt_repair_$(2)_$(1) REPAIR_CORNER=$(1) REPAIR_MODE=$(2) \
+	REPAIR_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc GRT_REPAIR_SETUP_MARGIN=5 GRT_REPAIR_HOLD_MARGIN=5
 
 # The repair rewrites 5_1_grt.odb, so the flow's own database is kept beside it under the key of the global-route
 # stage, and a repeated repair starts from that copy.
 TOP_GRT = $(BUILD_ROOT)/top/5_1_grt
 top-grt-repair: top-global-route
-	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl,\
+	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		if cmp -s $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; then cp $(TOP_GRT)_flow.odb $(TOP_GRT).odb; \
 		else cp $(TOP_GRT).odb $(TOP_GRT)_flow.odb && cp $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; fi && \
-		$(call top_grt_repair,slow) && $(call top_grt_repair,both) && $(call top_grt_repair,fast))
+		$(call top_grt_repair,slow,func) && $(call top_grt_repair,both,func) && \
+		$(call top_grt_repair,fast,func) && $(call top_grt_repair,fast,shift))
 
 top-route: top-grt-repair
 	$(call stage,top,route,grt-repair,flow/top/route.mk,\
 		$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
-	$(call stage,top,final,route,flow/top/route.mk flow/top/final.tcl flow/top/final_timing.tcl,\
+# Repair hold on the routed database, one corner and mode a session, the fast corner first
+# Sign-off times both modes at both corners on extracted parasitics, and the flow repairs hold in the functional
+# mode alone, at global route. A session that finds hold met by the margin leaves the database as it is. The
+# stage rewrites 5_route.odb, so the flow's own database is kept beside it under the key of the route stage.
+top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) \
+	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc ECO_HOLD_MARGIN=5
+TOP_ROUTE = $(BUILD_ROOT)/top/5_route
+top-eco: top-route
+	$(call stage,top,eco,route,flow/top/eco.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+		if cmp -s $(BUILD_ROOT)/top/stamps/route $(TOP_ROUTE)_flow.key; then cp $(TOP_ROUTE)_flow.odb $(TOP_ROUTE).odb; \
+		else cp $(TOP_ROUTE).odb $(TOP_ROUTE)_flow.odb && cp $(BUILD_ROOT)/top/stamps/route $(TOP_ROUTE)_flow.key; fi && \
+		$(call top_eco,fast,func) && $(call top_eco,fast,shift) && $(call top_eco,slow,func) && $(call top_eco,slow,shift))
+
+top-final: top-eco
+	$(call stage,top,final,eco,flow/top/route.mk flow/top/final.tcl flow/top/final_timing.tcl,\
 		$(call orfs,top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 # Merge the tile's layout, and stop when it is missing, since a top without it passes no layout check
@@ -194,7 +208,7 @@ ci-flow: tile-global-place
 help:
 	@echo "Targets: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile"
 	@echo "         tile-grt tile-route tile-final tile-views"
-	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-final top-gds"
+	@echo "         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-grt-repair top-route top-eco top-final top-gds"
 	@echo "         check-top ci-flow signoff check-own four-state scan-shift pictures"
 	@echo "Settings: BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)"
 
@@ -296,6 +310,7 @@ check-flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF_SS) $(TILE_SPEF_FF
 	for corner in SS FF; do \
 		for mode in func shift; do \
 			$(check_env) CHECK_CORNER=$$corner CHECK_MODE=$$mode TOP_SDC=$(CHECK_CONSTRAINTS)/top_$$mode.sdc \
+			TOP_SDC_COPY=$(CHECKS_DIR)/flat_timing_$${corner}_$$mode.sdc \
 			sta -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS_DIR)/flat_timing_$${corner}_$$mode.log \
 			| $(check_lines) || status=1; \
 		done; \
@@ -309,6 +324,7 @@ check-clock-tree: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF_SS) $(TILE_SPEF_FF)
 	@status=0; \
 	for corner in SS FF; do \
 		$(check_env) CHECK_CORNER=$$corner CHECK_MODE=func TOP_SDC=$(CHECK_CONSTRAINTS)/top_func.sdc \
+		TOP_SDC_COPY=$(CHECKS_DIR)/clock_tree_$$corner.sdc \
 		sta -no_splash -exit scripts/check_clock_tree.tcl | tee $(CHECKS_DIR)/clock_tree_$$corner.log \
 		| $(check_lines) || status=1; \
 	done; \

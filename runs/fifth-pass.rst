@@ -38,3 +38,23 @@ Own timing on the repaired global-route database, one corner a session, clocks p
    shift FF  hold  -11.8 ps  u_job_queue.skid_data_q[26]/D from job_data[26]; -7.0 ps at u_core_reset_sync's reset pins
 
 The crossings between clk and aclk now have hold slack of +12.4 ps and more at FF. In the shift mode, the port budgets count from another register (``bus_data_q[136]``, clocked at 395.6 ps at FF, where the functional mode's reference lies later): OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en held high the gated registers leave the mean arrival in this session. The flow repairs hold in the functional mode only.
+
+top-pass-6's first route and the repair stage's constraints
+-----------------------------------------------------------
+
+top-pass-6's first detailed routing kept 4 violations from its 11th iteration on, each a top wire on M6 (nets ``lane_data[333]`` and ``lane_data[95]``) 13 nm from a routing strip beside u_tile0's west edge (``srcs: obstruction ... net:lane_data\[333\]``, x = 55.083 to 55.096 um). The strip is a routing obstruction of the top's own (flow/top/route.tcl), not layout: the tile's own shapes lie 0.2 um further east. Its later iterations took up to 15 minutes each without clearing them, and it was ended in its 58th; the route stage now ends detailed routing after its 20th iteration (DETAILED_ROUTE_END_ITERATION in flow/top/route.mk), where the same 4 remained (20 minutes on eight threads).
+
+A first hold repair on that routed database (the new stage flow/top/eco.tcl, fast corner, functional mode, committed constraints, extracted parasitics) found -41.1 ps of hold at the outputs ``res_data[*]`` (TNS -6,967 ps over all endpoints), where the repair at global route had left +5.0 ps. The path::
+
+   res_data[10] flop, clocked through the east tap at 230.2 ps (FF)      data at the port 277.9 ps
+   reference register u_fill_buffer.g_slot[2].slot_data_q[50], clocked through the hub's gated tree at 311.0 ps
+   required 319.0 ps (uncertainty 8 ps, minimum output delay 0)          slack -41.1 ps
+
+The tree is balanced at SS; at FF the east strip's branch (trunk of SLVT buffers) runs 81 ps ahead of the hub's gated branch (LVT delay chains, clock gate and three levels). The port budgets count from the register nearest the mean clock arrival, which the repair stage took from the flow's constraints, written by the tree stage with both corners loaded: there the chosen register lies nearest the mean at both corners at once, and with the fast corner alone it lies later. Sign-off reads one corner at a time. The repair's one-corner sessions therefore read the committed constraints of their mode now (with the clock gates' test enable held at 0 in the shift mode, so that the gated registers count in the mean), and a fourth session repairs hold at FF in the shift mode. With it, top-pass-6's repair stage at global route: slow session setup +4.17 ps and hold +6.31 ps, both corners hold +5.13 ps, fast functional session -38.43 ps before and +5.00 ps after (89 hold buffers), fast shift session +5.00 ps with nothing to repair.
+
+That first repair on the routed database then stopped at its incremental global route with GRT-0116 (congestion) after inserting 662 buffers; the stage's global route now allows congestion and leaves it to the detailed router.
+
+Flat timing in OpenSTA
+----------------------
+
+The own flat check (scripts/flat_design.tcl, both levels' netlists with the tiles linked as hierarchical instances) had never ended on the top: a session on top-pass-4's tree database ran for 75 minutes inside the constraints' ``at_mean_arrival`` and was ended. Timed in steps on top-pass-6's global-route database at SS: clk and aclk alone 53 s to the first slack, with the derates 88 s, with every constraint ahead of the port budgets but the forwarded clock 97 s; with the generated clock ``s_axi_aclk`` on its output port, the search did not end within 20 minutes, with ``-divide_by 1`` or with ``-combinational``. The check now reads the mode's constraints without that clock and its four AXI port budgets, which sign-off times on the top with the tiles as macros, and fails unless exactly those five lines were found. It also leaves every port path to sign-off: flat, the mean arrival counts the tiles' flops and picks another register than sign-off does. A session now takes about five minutes. Its first figures, on the global-route database with placement parasitics for the top (whose estimated SPEF names internal nodes that OpenSTA does not find, so these are no measurement): SS shift setup +9,024 ps, hold -44.1 ps from u_tile4's last secant flop to the top's ``lane_data_q[51]`` scan input.

@@ -56,19 +56,61 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
   }
 }
 
-# Read the top's constraints for the mode
-read_sdc $::env(TOP_SDC)
-puts "flat_design: constraints $::env(TOP_SDC)"
-
 # Release the clock gates' test enable in shift mode
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated register
 # untimed. Held at 0 instead, the gate passes the clock by the same arc, and warning 1521 says so for each gate.
+# It is set ahead of the constraints, so that the port budgets count the gated registers in the mean arrival.
 if { $::env(CHECK_MODE) eq "shift" } {
   suppress_msg 1521
   set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
   puts "flat_design: test enable released on [llength $gates] clock gates"
 }
+
+# Read the top's constraints for the mode, without the forwarded AXI clock and its port budgets
+# With the tiles' netlists linked, OpenSTA's timing search with the generated clock s_axi_aclk on the output port
+# did not end in 20 minutes (top-pass-6, SS, both with -divide_by 1 and with -combinational), where the same
+# constraints without it took 97 s. The AXI4-Lite ports lie at the top alone, where sign-off times them with the
+# tiles as macros; this check times the rest, across the hierarchy.
+set channel [open $::env(TOP_SDC)]
+set constraints [read $channel]
+close $channel
+set dropped 0
+set kept {}
+foreach line [split $constraints "\n"] {
+  if { [regexp {^create_generated_clock -name s_axi_aclk } $line] ||
+       [regexp {^set_(input|output)_delay -clock s_axi_aclk } $line] } {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if { $dropped != 5 } {
+  puts "FAIL $::env(TOP_SDC): $dropped lines of the forwarded AXI clock found, not 5"
+  exit 1
+}
+set flat_sdc $::env(TOP_SDC_COPY)
+set channel [open $flat_sdc w]
+puts $channel [join $kept "\n"]
+close $channel
+read_sdc $flat_sdc
+puts "flat_design: constraints $::env(TOP_SDC), without the forwarded AXI clock s_axi_aclk and its 4 port budgets"
+
+# Leave the port paths to sign-off
+# The budgets count from the register nearest the mean clock arrival, which sign-off takes over the top's own
+# registers, the tiles being macros there. Linked flat, the mean counts every tile flop too and picks another
+# register, so port paths here would be judged against other budgets (top-pass-6 at global route: -121 ps of
+# hold from fill_addr[6], a path at 0.0 ps with the top alone at FF). Paths between registers, the tiles'
+# included, are what this check adds.
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni {clk} } {
+    lappend data_inputs $port
+  }
+}
+set_false_path -from $data_inputs
+set_false_path -to [all_outputs]
+puts "flat_design: paths from [llength $data_inputs] input ports and to [llength [all_outputs]] output ports left to sign-off"
 
 # Propagate the clocks through a built tree, and keep them ideal before it
 if { $::clock_tree_built } {

@@ -43,10 +43,34 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chains: in the functional mode scan_en holds every tile's scan flops on their functional inputs, so no tile takes its scan input; the shift mode times these paths against clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins with a synchronizer for each domain"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (interface specification, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[1]",
+  "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+  "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "the register map uses write data bits 0 and 15 to 8 with byte strobes 1 and 0, and ignores address bits 1 and 0 (interface specification, section Registers)"
 
 # Feed the grid from bumps 50 um apart on each rail, VDD and VSS interleaved
 # Each 16 um pad lands on the M9 straps of its rail under it, fed at three points along each strap.

@@ -3,12 +3,15 @@
 # The flow's own repair loads the slow and fast corners together. There the divided clock aclk takes the slow
 # corner's latency up to its divider at the fast corner too, so the flow saw -467.8 ps of hold at the AXI reset
 # synchronizer where the fast corner alone has -12.4 ps (top-grt-10 after the tree), and could repair neither.
-# The flow's repair at global route is therefore skipped (SKIP_INCREMENTAL_REPAIR), and this script repairs
-# setup and then hold with the slow corner alone (REPAIR_CORNER = slow), then hold with both corners loaded and the divided
-# clocks' hold paths left out (REPAIR_CORNER = both), then the divided clocks' hold with the fast corner alone
-# (REPAIR_CORNER = fast), each on the global-route database, which it rewrites. With only the first and the last
-# session (top-grt-12), the fast corner's hold repair could not see setup and took the slow corner's setup from
-# -8.5 ps to -161.3 ps (own timing at global route).
+# The flow's repair at global route is therefore skipped (SKIP_INCREMENTAL_REPAIR), and this script repairs, each
+# session on the global-route database, which it rewrites:
+# - setup and then hold with the slow corner alone in the functional mode (REPAIR_CORNER = slow),
+# - hold with both corners loaded and the divided clocks' hold paths left out (REPAIR_CORNER = both), so that
+#   hold buffers see the slow corner's setup,
+# - hold with the fast corner alone in the functional mode, then in the shift mode (REPAIR_CORNER = fast,
+#   REPAIR_MODE = func or shift).
+# With only a slow and a fast session (top-grt-12), the fast corner's hold repair could not see setup and took
+# the slow corner's setup from -8.5 ps to -161.3 ps (own timing at global route).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -28,20 +31,37 @@ foreach loaded_corner $loaded {
     read_liberty -corner $loaded_corner $library
   }
 }
+set mode $::env(REPAIR_MODE)
+if { $mode ni {func shift} || ($mode eq "shift" && $corner eq "both") } {
+  utl::error FLW 9603 "REPAIR_MODE is $mode with REPAIR_CORNER $corner, not func, or shift with one corner"
+}
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-# With both corners loaded, leave the hold paths of the divided clocks to the fast corner's own session: here
-# their latency mixes the corners. The other hold paths are repaired where the slow corner's setup is seen.
 if { $corner eq "both" } {
+  # With both corners loaded, leave the hold paths of the divided clocks to the one-corner sessions: here their
+  # latency mixes the corners. The other hold paths are repaired where the slow corner's setup is seen.
+  read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
   set divided [get_clocks {aclk s_axi_aclk}]
   set_false_path -hold -from $divided
   set_false_path -hold -to $divided
 } else {
-  # With one corner loaded, time hold between clk and aclk, which the tree stage left out of the flow's
-  # constraints for the mixed corners' sake (flow/top/clock.tcl). Kept there, no session repaired those paths,
-  # and top-pass-5 had -127 ps at SS and -51 ps at FF on them at global route (own timing, one corner a session).
-  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks aclk]
-  unset_path_exceptions -hold -from [get_clocks aclk] -to [get_clocks clk]
+  # With one corner loaded, read the committed constraints of the mode, as sign-off does, one corner at a time.
+  # The flow's constraints carry the tree stage's hold exceptions between clk and aclk (flow/top/clock.tcl), with
+  # which no session repaired those paths (top-pass-5: -127 ps at SS and -51 ps at FF at global route, own
+  # timing), and port budgets that count from the register nearest the mean arrival at both corners at once.
+  # With the fast corner alone that register lies later: top-pass-6's routed outputs res_data missed hold by
+  # 41 ps at FF against a register of the fill buffer's gated tree, where the repair at global route saw none.
+  if { $mode eq "shift" } {
+    # Hold the clock gates' test enable at 0 for timing: OpenSTA passes no rising edge through an ICG whose SE is
+    # held at 1, which would leave the gated registers untimed and out of the mean arrival. Held at 0, the gate
+    # passes the clock by the same arc. Set ahead of the constraints, so that their budgets count those registers.
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    if { [llength $gates] == 0 } {
+      utl::error FLW 9604 "No clock gate found for the shift mode"
+    }
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(REPAIR_CONSTRAINTS)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -53,7 +73,7 @@ if { ![grt::have_routes] } {
 }
 estimate_parasitics -global_routing
 
-puts "grt_repair: $corner corner before repair"
+puts "grt_repair: $mode mode, $corner corner before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -75,10 +95,10 @@ if { $corner eq "slow" } {
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$corner.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_${mode}_$corner.rpt
 estimate_parasitics -global_routing
 
-puts "grt_repair: $corner corner after repair"
+puts "grt_repair: $mode mode, $corner corner after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -21,3 +21,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # repair has no cell to insert and can only repeat the detailed route. The router's antenna check still runs
 # and writes reports/drt_antennas.log, and the sign-off command judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# End detailed routing after its 20th iteration
+# top-pass-6 had 4 violations from its 11th iteration on, each a top wire on M6 within 13 nm of a routing strip
+# beside a tile's west edge (flow/top/route.tcl), whose real neighbour, the tile's own layout, lies 0.2 um
+# further. Its later iterations took up to 15 minutes each without clearing them, as top-pass-3's and
+# top-pass-5's had at the tiles' edges. Sign-off's DRC on the GDS judges the layout without the strips.
+export DETAILED_ROUTE_END_ITERATION = 20
