@@ -58,3 +58,83 @@ Flat timing in OpenSTA
 ----------------------
 
 The own flat check (scripts/flat_design.tcl, both levels' netlists with the tiles linked as hierarchical instances) had never ended on the top: a session on top-pass-4's tree database ran for 75 minutes inside the constraints' ``at_mean_arrival`` and was ended. Timed in steps on top-pass-6's global-route database at SS: clk and aclk alone 53 s to the first slack, with the derates 88 s, with every constraint ahead of the port budgets but the forwarded clock 97 s; with the generated clock ``s_axi_aclk`` on its output port, the search did not end within 20 minutes, with ``-divide_by 1`` or with ``-combinational``. The check now reads the mode's constraints without that clock and its four AXI port budgets, which sign-off times on the top with the tiles as macros, and fails unless exactly those five lines were found. It also leaves every port path to sign-off: flat, the mean arrival counts the tiles' flops and picks another register than sign-off does. A session now takes about five minutes. Its first figures, on the global-route database with placement parasitics for the top (whose estimated SPEF names internal nodes that OpenSTA does not find, so these are no measurement): SS shift setup +9,024 ps, hold -44.1 ps from u_tile4's last secant flop to the top's ``lane_data_q[51]`` scan input.
+
+top-pass-6 routed, repaired on the routed database, final
+---------------------------------------------------------
+
+With the repair stage's new sessions, top-pass-6 was routed again (20 iterations, 2 violations left against the strip beside u_tile0, net ``bus_valid[0]``). The hold repair stage on the routed database (``make top-eco``), one session each, with the committed constraints and extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold before
+     - repair
+     - routing after
+   * - functional, FF
+     - -41.08 ps (res_data outputs; 632 endpoints)
+     - 661 new instances, every signal net routed again (18.5 minutes)
+     - 4 violations against the strips
+   * - shift, FF
+     - (353 endpoints)
+     - 71 new instances, routed again
+     - 0 violations
+   * - functional, SS
+     - -21.47 ps (45 endpoints)
+     - 3 new instances, routed again
+     - 0 violations; setup -28.61 ps at SS after it
+   * - shift, SS
+     - -18.03 ps at ``u_lattice_store.g_lane[6].lane_data_q[48]/SI`` (42 endpoints)
+     - none inserted: the stage stopped (FLW-9704)
+     - 
+
+The stage's own check stopped the fourth session, as written: hold missed by more than the margin and no instance changed. The session's log also shows that OpenSTA kept the propagated value 1 on the clock gates' SE pins against the case analysis 0 (STA-1521), so the gated registers were not released there. The final stage and the GDS were then run by hand (the flow's ``do-6_1_fill`` to ``do-gds``, the same commands as ``make top-final top-gds``) on the database that the third session wrote, since the stage had no stamp to pass on.
+
+First whole sign-off run on the top (signoff-top-early)
+-------------------------------------------------------
+
+To see every check early, top-pass-6's routed database before the hold repair (its first route with the new repair stage) went through the final stage and the GDS in a copy of the build folder, and ``signoff run signoff/top.toml -j 6`` ran whole in a separate checkout of fc097fb, without --record (47 minutes, DRC 2,787 s of it)::
+
+   SIGNOFF FAIL top (not signed off): 21 passed; failed: gatesim, structure, crossings, routing, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed among others: DRC (the deck on 314 of 1,568 windows, as it draws them), LVS, equivalence, rtl, bench, coverage, mutants, power, macros, levels. The failures and what followed:
+
+* structure: the AXI responses are constant OKAY and 29 write data, strobe and address bits are unread, as the register map says; now listed under [[allow]] in signoff/top.toml.
+* crossings: ``scan_in[0..6]`` into the tiles' scan inputs in the functional mode, where no tile takes its scan input; now listed (scheme other, functional mode).
+* slack: setup -25.8 ps at SS (``res_credit`` to ``u_dispatcher.credit_in_q``); hold -16.0 ps at SS, -8.2 ps at FF on scan inputs of the lattice store; output hold -42.7 ps at SS, -6.3 ps at FF on ``res_data``. Both modes alike.
+* clocks: port registers up to 150.5 ps from the mean arrival at SS (``res_valid`` at 547 ps, the mean 697.5 ps; limit 45.5 ps, 66 of 831 over); clock pin slew 191.7 ps at TT (limit 60, 43 pins over).
+* ir: 2.71% on VDD and 5.21% on VSS at the queue register file ``u_job_queue.u_queue_high`` (limit 1.5%).
+* electrical: slew 572.6 ps at SS at the inputs of two repair buffers 250 um apart (13 pins over 320 ps); ``scan_out[7]`` has no port buffer.
+* gatesim: the tile's assertion ``single_request`` fires at time 0 in the top's gate simulation from random start states (seed2, seed3, ones). Its guard is the tile's reset input, which at the top comes from the core reset synchronizer and can start at 1; in the tile's own bench the reset is driven low from time 0. Not a layout fault; the tile RTL has not been changed.
+* routing: the router's 2 violations against the strip, which is no layout.
+
+The recorded sign-off run on top-pass-6 (signoff-top-1)
+-------------------------------------------------------
+
+In the main checkout (0b179f5, with signoff/pending's top rows written from signoff-top-early), the build folder pointed at top-pass-6's, ``signoff run signoff/top.toml --record -j 14`` ran whole in 36 minutes::
+
+   SIGNOFF FAIL top (not signed off): 21 passed; failed: drc, lvs; open: gatesim, routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+* structure and crossings pass with the new [[allow]] and [[crossing]] entries; coverage 100% of 709 lines and 294 branches; mutants 30 of 30 and 20 of 20; power 251.5 mW (240.9 mW in the SRAM models).
+* slack: setup -54.2 ps at SS (``fill_addr[2]`` to ``u_fill_buffer.query_waiting``, 23 endpoints, -498 ps in all), hold -7.8 ps at SS, -6.0 ps at TT, -5.5 ps at FF in both modes (``lane_data_q[13]`` to ``lane_data_q[16]/SI``). The outputs' hold, -42.7 ps at SS before the repair on the routed database, now passes; setup went from -25.8 ps to -54.2 ps with it.
+* drc: corner-to-corner spacing on M2 (132) and M3 (985), spacing on M2, M3 and M4, two via rules, and 6 database shapes on M2 missing from the GDS, mostly in the hub by the queue macros; lvs fails on the same 6 shapes; routing finds 133 router violations (corner spacing and minimum area on M2 to M7). signoff-top-early, on the flow's own route, passed DRC and LVS. The difference is the repair stage's rerouting of every signal net from an incremental global route with congestion allowed; it has not been looked into further.
+* ir, clocks, electrical and gatesim: as in signoff-top-early (figures in signoff/pending).
+
+Own checks on top-pass-6's final databases (``make check-flat-timing check-clock-tree``, both levels' netlists with parasitics extracted by OpenRCX, one corner and mode a session):
+
+* flat timing: SS func setup -31.5 ps (``u_lattice_store.read_phase_q[0]`` to ``lane_data_q[46]``), hold -35.7 ps at SS in both modes and -17.7 ps at FF, from u_tile4's ``u_secant_unit.offset[22]`` through the tile's scan output to the top's ``lane_data_q[51]`` scan input; FF setup +299.1 ps, shift setup passes.
+* clock tree at SS: 68,191 sinks, none unclocked; clk insertion 846.6 ps at most (``u_lattice_store.g_lane[2].lane_data_q[6]``) against 600 ps; skew 356.9 ps (489.7 to 846.6 ps) against 100 ps; each tile 82.0 ps inside (188.9 to 270.9 ps after its pin at 300.8 to 369.1 ps) against 80 ps; through the divider 709.9 ps against 720 ps. At FF (reported, not judged) all within limits.
+* scan shift: all eight top chains shift intact on the final netlist (SCAN SHIFT PASS).
+* The flat check's new guard was seen to fail on a bad input: given the tile's constraints, it printed ``FAIL ... 0 lines of the forwarded AXI clock found, not 5`` and exited 1.
+
+runs/pictures/top_route.png now shows top-pass-6 from its final database and runs/pictures/tile_route.png tile-pass-5 (``make pictures``); the README's picture is the top one.
+
+Review of the changes since 50cf6e2
+-----------------------------------
+
+Read: flow/top/clock.tcl (the divider's latency), flow/top/grt_repair.tcl, flow/top/eco.tcl, flow/top/route.mk, scripts/flat_design.tcl, the Makefile's stages, signoff/top.toml. Not re-read: the records.
+
+* Written again: the shift mode's release of the clock gates' test enable stands three times, in flow/top/grt_repair.tcl, flow/top/eco.tcl and scripts/flat_design.tcl (``duplicates`` pairs the first two). Not mended: the first two are inputs of stages that top-pass-6's stamps were built under. The eco session's log shows that the release did not take there (STA-1521: the propagated value 1 kept against the case analysis 0), so the shift sessions did not count the gated registers as written; this needs a test before the three are made one.
+* More than it needs: flow/top/eco.tcl takes the wires off the nets of new instances and then off every signal net; the first loop only counts.
+* Wrong depth: the hold repair on the routed database reroutes every signal net, which broke DRC and LVS that the flow's own route had passed; the repair belongs before detailed routing, with the one-corner sessions reading the same constraints, or as a true incremental route. The routing strips and the scan_en case analysis remain as recorded in the fourth pass.
+* flow/top/eco.tcl stops a session that finds hold missed and changes nothing (FLW-9704); that is what stopped the fourth session, as intended, but it also means ``make top-gds`` cannot finish on top-pass-6 without a mend.

@@ -507,3 +507,43 @@ Records
      - 0
      - 0 after the seventh iteration
      - top-pass-3's clock tree database with the strips
+   * - top-pass-5
+     - 50cf6e2
+     - top
+     - detailed route (ended in its 43rd iteration at 5 violations)
+     - +5.0 (own, SS, global route)
+     - 
+     - -251.8 (own, SS, global route)
+     - 0
+     - 5
+     - the divider balanced from a mixed-corner latency; the run was ended in favour of top-pass-6
+   * - top-pass-6
+     - 0b179f5 (routed with a7202d8 strips, fc097fb tree)
+     - top
+     - final and GDS (hold repair stage by hand after its fourth session stopped)
+     - -28.6 (flow ECO session, SS)
+     - 
+     - -18.0 (shift, SS, ECO session)
+     - 0
+     - 0
+     - hold repair on the routed database: 661, 71 and 3 new instances
+   * - signoff-top-early
+     - fc097fb checkout, top-pass-6 before its routed-database repair
+     - top
+     - sign-off, whole, not recorded
+     - -25.8
+     - 
+     - -16.0 (SS); output -42.7
+     - 
+     - DRC PASS
+     - SIGNOFF FAIL: gatesim, structure, crossings, routing, ir, slack, clocks, electrical, record
+   * - signoff-top-1
+     - 0b179f5 layout, checkout of 0b179f5 with the top rows of signoff/pending
+     - top
+     - sign-off, whole, recorded
+     - -54.2
+     - -498
+     - -7.8 (SS), -5.5 (FF)
+     - 
+     - FAIL (corner spacing M2, M3)
+     - SIGNOFF FAIL: drc, lvs failed; gatesim, routing, ir, slack, clocks, electrical open

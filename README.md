@@ -2,19 +2,19 @@
 
 Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core. Traversal sends it one 176-bit job for each ray and base triangle. The block marches the ray through the triangle's height shell in 16 samples, picks the first sign change against the displaced surface, refines the crossing with two secant steps and returns a 64-bit result. Eight identical tiles (`sado_tile`) do the arithmetic, and the top (`sado_top`) holds 256 lattices in eight 256x64 banks, a 64-entry job queue in three 64x64 register files, the dispatcher, the lattice rotation and an AXI4-Lite register file on a divided clock. Both levels are hardened on ASAP7 for 909 ps (1.1 GHz) at the slow corner.
 
-![top-pass-3 after the clock tree: hub with banks and queue macros on the west, 2 x 4 tiles, east strip](runs/pictures/top_cts.png)
+![top-pass-6 routed: hub with banks and queue macros on the west, 2 x 4 tiles, east strip](runs/pictures/top_route.png)
 
-The design is **not signed off** as a whole. The tile is: tile-pass-5 (the tile flow of 67bd52a) ends its whole sign-off run in SIGNOFF PASS (signoff-tile-7). The top is not: top-pass-3 was routed down to 27 violations at the west edge of the first tile column, and its routing was ended before it finished, so the top has no final database, GDS or sign-off run. Figures of the top marked "estimate" rest on the tile's clock tree model and on estimated parasitics.
+The design is **not signed off** as a whole. The tile is: tile-pass-5 (the tile flow of 67bd52a) ends its whole sign-off run in SIGNOFF PASS (signoff-tile-7). The top is routed and has its GDS (top-pass-6, flow of 0b179f5), and its whole sign-off run (signoff-top-1) ends in SIGNOFF FAIL: timing, clocks, IR drop, LVS of the ECO's wiring, slew and the gate simulation miss, as listed in `signoff/pending` and runs/fifth-pass.rst.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-5: +22.5 ps (sign-off); top-pass-3: +6.5 ps at global route after the repair stage (own timing, estimate) | signoff-tile-7, 67bd52a; top-pass-3, a532bcd |
-| hold at FF | no violation | tile-pass-5: +8.1 ps (sign-off, both modes); top-pass-3: +5.1 ps at global route (flow, fast corner alone) | signoff-tile-7; top-pass-3 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-5: +22.5 ps (sign-off); top-pass-6: -54.2 ps (sign-off; fill_addr[2] to u_fill_buffer.query_waiting, 23 endpoints), missed | signoff-tile-7, 67bd52a; signoff-top-1, 0b179f5 |
+| hold at FF | no violation | tile-pass-5: +8.1 ps (sign-off, both modes); top-pass-6: -5.5 ps at FF, -7.8 ps at SS (sign-off, both modes, lattice lane scan inputs), missed | signoff-tile-7; signoff-top-1, 0b179f5 |
 | AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; its hold and setup are in the top's sign-off run | 93580f2 |
-| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | branches balanced to 657.8 ps at SS, counting the tile's flops with the clock tree model's 266.7 ps (estimate); the far tile's pin is about 374 ps from the clock pin; missed | top-pass-3, a532bcd |
-| clock skew | 100 ps, 80 ps inside a tile | tile: port registers within 11.5 ps of the mean arrival (sign-off clocks check); tile tree stage 229 to 286 ps at SS (estimate, tile-pass-3); the own check across both levels has not run, for want of a routed top | signoff-tile-7 |
+| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | top-pass-6 routed: 846.6 ps at most at SS (a gated lane register; own flat check), missed; 709.9 ps through the divider, met; the tree balances at SS to 667.8 ps, counting the tiles with their routed views' 278.1 ps | check-clock-tree on top-pass-6, 0b179f5 |
+| clock skew | 100 ps, 80 ps inside a tile | tile: port registers within 11.5 ps of the mean arrival (sign-off); top-pass-6: 356.9 ps across the block at SS (own), 82.0 ps inside each tile (own, flat), port registers up to 150.2 ps from the mean (sign-off, limit 45.5 ps), missed | signoff-tile-7; check-clock-tree and signoff-top-1, 0b179f5 |
 | tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals | signoff-tile-7 |
 | block latency without contention | at most 108 cycles | 81 cycles | function-2, 42eceea |
 | throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | function-2, 42eceea |
@@ -24,11 +24,11 @@ The design is **not signed off** as a whole. The tile is: tile-pass-5 (the tile 
 | SLVT share | at most 35% a level | tile 10.2%, top 5.2% at placement | check-tile, check-top |
 | march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-5: secant span at 52.7% (missed), the other 38 inside | check-stage-timing on tile-pass-5 |
 | register fanout | at most 24 loads a register in the routed tile | tile-pass-5: largest 24, 0 of 8,232 over 24 | check-register-fanout on tile-pass-5 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.16% on VDD, 0.17% on VSS; top not run | signoff-tile-7 |
-| DRC, LVS | clean | tile: DRC and LVS PASS; top not routed to the end | signoff-tile-7 |
-| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-5: PASS, slew 264.6 ps at worst against 320 (tile-pass-4 had 46 to 50 SE pins over) | signoff-tile-7; signoff-tile-5 |
-| scan | full scan, clock gating | tile-pass-5: 4 chains of 2,058 flops shifted intact on the routed netlist; top: 8 chains shifted intact on top-pass-1's global-route netlist with the tiles as chain models | scan-shift; scan-shift trial, bf5a75e |
-| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20, lines 386 of 386 and branches 173 of 173; top not run in this pass | signoff-tile-7 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.16% on VDD, 0.17% on VSS; top 2.71% on VDD, 5.21% on VSS at the queue register file u_queue_high, missed | signoff-tile-7; signoff-top-1, 0b179f5 |
+| DRC, LVS | clean | tile: DRC and LVS PASS; top: DRC and LVS PASS on the flow's route (signoff-top-early), FAIL after the hold repair rerouted every net (corner spacing on M2 and M3, 6 database shapes missing from the GDS) | signoff-tile-7; signoff-top-early, fc097fb; signoff-top-1, 0b179f5 |
+| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-5: PASS, slew 264.6 ps at worst against 320; top-pass-6: slew 645.9 ps on a repair buffer's input (10 pins over), scan_out[7] without a port buffer, missed | signoff-tile-7; signoff-top-1, 0b179f5 |
+| scan | full scan, clock gating | tile-pass-5: 4 chains of 2,058 flops shifted intact on the routed netlist; top-pass-6: all 8 chains shifted intact on the final netlist with the tiles as chain models | scan-shift on tile-pass-5; scan-shift on top-pass-6, 0b179f5 |
+| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20, lines 386 of 386 and branches 173 of 173; top 30 of 30 and 20 of 20, lines 709 of 709 and branches 294 of 294 | signoff-tile-7; signoff-top-1, 0b179f5 |
 
 ## Using the repository
 
@@ -54,20 +54,25 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
+RTL freeze: declared at 6e8680f, the last commit to change `rtl/`, now that the sign-off command has run whole on both levels (signoff-tile-7 on tile-pass-5, signoff-top-1 on top-pass-6). From here on, coverage runs in CI, and an RTL change needs a reason from a report, a review or a failing test. The open stage-timing and gate-simulation items below are such reasons.
+
 Closed so far:
 
 - The tile is signed off: tile-pass-5's whole sign-off run ends in SIGNOFF PASS (signoff-tile-7): setup +22.5 ps, hold +8.1 ps, slew 264.6 ps at worst, DRC, LVS, equivalence, gate simulation, IR drop 0.17%, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20. Its chains shift intact on the routed netlist, and no register drives more than 24 loads.
-- The bench passes at both levels with every result checked against the reference model by tag. The four-state simulation passes.
-- The tile rebuilds from the committed files into an empty build folder with `make tile-views` (this pass, on a new machine); the top rebuilds through global route and its repair stage.
-- The scan enable nets have buffer trees at both levels, although the functional constraints hold scan_en at 0.
-- The mirrored tiles' pins are on the top's tracks (all edge pins on M4), and the top's job and fill pins are spread along the west edge.
-- CI (`.ci/run`) passes on a clean clone of 7eb535f in about 32 minutes.
+- The top is routed, with its final database and GDS (top-pass-6, rebuilt from synthesis on tile-pass-5's routed views), and the sign-off command has run whole on it in both modes at every corner (signoff-top-1, recorded in runs/signoff.csv): 21 checks pass, among them equivalence, rtl, bench, coverage (100% of 709 lines and 294 branches), mutants (30 of 30, 20 of 20), power (251.5 mW, 240.9 mW of it the SRAM models), levels, crossings and structure. All eight top chains shift intact on its final netlist.
+- The divided clock is balanced from the divider's clock pin (fc097fb): top-pass-5 had -127 ps of hold at SS between clk and aclk flops at global route; top-pass-6 has 709.9 ps of insertion through the divider, within 720 ps.
+- The repair stage at global route reads the committed constraints one corner a session, and repairs hold in the shift mode too; a hold repair stage on the routed database (`make top-eco`) follows the route.
+- The own flat timing and clock checks run on the whole design, about five minutes a session (one had not ended in 75 minutes).
+- The bench passes at both levels with every result checked against the reference model by tag. The four-state simulation passes. CI passed on a clean clone of 7eb535f in about 32 minutes.
 
-Open, each with its figure in `signoff/pending` or in runs/fourth-pass.rst:
+Open, each with its figure in `signoff/pending` and runs/fifth-pass.rst:
 
-- The top has no routed database: top-pass-3's detailed routing stayed at 27 to 43 violations from its twentieth iteration on, all where its wires meet the first tile column's edge pins, against the tile abstract's obstructions, and was ended in its 44th iteration. Routing strips beside the tiles' pin edges (a7202d8) let a trial route top-pass-3's clock tree database to no violation in seven iterations; top-pass-4, with them, was still in detailed routing at the session's end. So the top has no GDS, sign-off run, flat timing, clock check across both levels or scan shift on its final netlist.
-- The tile's secant span stage is at 52.7% of the period, under the 60% floor (RTL unchanged).
-- The top's clock insertion: branches balanced to 657.8 ps at SS (estimate) against 600 ps; the trunk alone takes the far tile's pin to about 374 ps.
-- RTL freeze is not declared, because the top's sign-off has not run whole.
+- signoff-top-1 ends in SIGNOFF FAIL: DRC and LVS fail after the hold repair stage rerouted every signal net (the flow's own route had passed both in signoff-top-early), and gatesim, routing, IR drop, slack, clocks and electrical are open.
+- Timing at the top: setup -54.2 ps at SS, hold -7.8 ps at SS and -5.5 ps at FF (sign-off); port registers up to 150.2 ps from the mean arrival; the flat check has -31.5 ps of setup and -35.7 ps of hold across the tile boundary at SS.
+- The top's clock insertion (846.6 ps at most against 600 ps) and skew (356.9 ps against 100 ps across the block), and 82.0 ps inside each tile against 80 ps, in the own flat check.
+- IR drop at the top: 2.71% on VDD and 5.21% on VSS at a queue register file, against 1.5%.
+- The top's gate simulation: the tile's assertion single_request fires at time 0 from random start states; it needs a reset-seen guard in the tile RTL.
+- The tile's secant span stage is at 52.7% of the period, under the 60% floor.
+- The hold repair stage's fourth session (shift, SS) stopped at -18.03 ps with no buffer it could insert, and the final stage was run by hand on the third session's database.
 
 The open items are listed in `signoff/pending` with their figures, and `runs/index.rst` gives the runs behind them.
