@@ -138,3 +138,6 @@ Read: flow/top/clock.tcl (the divider's latency), flow/top/grt_repair.tcl, flow/
 * More than it needs: flow/top/eco.tcl takes the wires off the nets of new instances and then off every signal net; the first loop only counts.
 * Wrong depth: the hold repair on the routed database reroutes every signal net, which broke DRC and LVS that the flow's own route had passed; the repair belongs before detailed routing, with the one-corner sessions reading the same constraints, or as a true incremental route. The routing strips and the scan_en case analysis remain as recorded in the fourth pass.
 * flow/top/eco.tcl stops a session that finds hold missed and changes nothing (FLW-9704); that is what stopped the fourth session, as intended, but it also means ``make top-gds`` cannot finish on top-pass-6 without a mend.
+* Path in the keys: the stage stamps hash the names of their input files as well as their contents, and the top's synthesis lists the tile's views under the build folder's absolute path. ``make check-top`` in the main checkout, whose build/ now points at top-pass-6's folder under another name, therefore reran the top's synthesis, floorplan and placement in that folder (10:47 to 10:51) before its checks. The synthesized netlist came out byte for byte the same; the final database, GDS and the sign-off run's inputs were not touched. The keys should hash the files' contents under names relative to the build folder.
+
+check-top on top-pass-6's placement: utilization 48.4% by the specification's definition (at most 54%), SLVT 5.2% of 13,217 cells, channels and pins as planned, all PASS.

@@ -19,9 +19,9 @@ The design is **not signed off** as a whole. The tile is: tile-pass-5 (the tile 
 | block latency without contention | at most 108 cycles | 81 cycles | function-2, 42eceea |
 | throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles | function-2, 42eceea |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 46,983 cells, buffers and ties aside (sign-off size check); 50,748 synthesized | signoff-tile-7; trial-tile-3 |
-| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,175 cells at placement | check-top on top-pass-2 |
-| utilization | 58% tile, 54% top | tile 55.5% at placement; top 48.4% by the specification's definition | check-tile on tile-pass-4, check-top on top-pass-2 |
-| SLVT share | at most 35% a level | tile 10.2%, top 5.2% at placement | check-tile, check-top |
+| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,217 cells at placement; 11,238 synthesized (sign-off size check) | check-top on top-pass-6; signoff-top-1 |
+| utilization | 58% tile, 54% top | tile 55.5% at placement; top 48.4% by the specification's definition | check-tile on tile-pass-4; check-top on top-pass-6, 0b179f5 |
+| SLVT share | at most 35% a level | tile 10.2%, top 5.2% of 13,217 cells at placement | check-tile; check-top on top-pass-6 |
 | march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-5: secant span at 52.7% (missed), the other 38 inside | check-stage-timing on tile-pass-5 |
 | register fanout | at most 24 loads a register in the routed tile | tile-pass-5: largest 24, 0 of 8,232 over 24 | check-register-fanout on tile-pass-5 |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.16% on VDD, 0.17% on VSS; top 2.71% on VDD, 5.21% on VSS at the queue register file u_queue_high, missed | signoff-tile-7; signoff-top-1, 0b179f5 |
