@@ -141,3 +141,8 @@ Read: flow/top/clock.tcl (the divider's latency), flow/top/grt_repair.tcl, flow/
 * Path in the keys: the stage stamps hash the names of their input files as well as their contents, and the top's synthesis lists the tile's views under the build folder's absolute path. ``make check-top`` in the main checkout, whose build/ now points at top-pass-6's folder under another name, therefore reran the top's synthesis, floorplan and placement in that folder (10:47 to 10:51) before its checks. The synthesized netlist came out byte for byte the same; the final database, GDS and the sign-off run's inputs were not touched. The keys should hash the files' contents under names relative to the build folder.
 
 check-top on top-pass-6's placement: utilization 48.4% by the specification's definition (at most 54%), SLVT 5.2% of 13,217 cells, channels and pins as planned, all PASS.
+
+Areas and outlines at RTL freeze
+--------------------------------
+
+From check-top on top-pass-6 and signoff-top-1: the top's own standard cells 2,017 um2 at placement (2,449.8 um2 in the final layout, hold and repair buffers included), each tile's cells 8,164 um2, the SRAMs 6,320 um2; die 154,079 um2, core 152,285 um2. By the specification's definition (all standard cells of both levels and the SRAMs over the top's core) that is 73,649 um2 and 48.4%; the 54% target would give a core of 136,387 um2. With the tiles' outlines counted as macros the core is 85.5% full, so a smaller top outline needs smaller tile outlines first: the tile's cells fill 55.5% of its core at placement (tile-pass-4), against 58%.
