@@ -155,13 +155,16 @@ top_grt_repair = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_re
 	RUN_LOG_NAME_STEM=5_1_grt_repair_$(2)_$(1) REPAIR_CORNER=$(1) REPAIR_MODE=$(2) \
 	REPAIR_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc GRT_REPAIR_SETUP_MARGIN=5 GRT_REPAIR_HOLD_MARGIN=5
 
-# The repair rewrites 5_1_grt.odb, so the flow's own database is kept beside it under the key of the global-route
-# stage, and a repeated repair starts from that copy.
+# A stage that rewrites its input database keeps the flow's own copy beside it under the key of the stage before,
+# and a repeated run starts from that copy. Arguments: the stage before, the database without extension.
+keep_flow_db = if cmp -s $(BUILD_ROOT)/top/stamps/$(1) $(2)_flow.key; then cp $(2)_flow.odb $(2).odb; \
+	else cp $(2).odb $(2)_flow.odb && cp $(BUILD_ROOT)/top/stamps/$(1) $(2)_flow.key; fi
+
+# The repair rewrites 5_1_grt.odb, starting from the global-route stage's copy.
 TOP_GRT = $(BUILD_ROOT)/top/5_1_grt
 top-grt-repair: top-global-route
-	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
-		if cmp -s $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; then cp $(TOP_GRT)_flow.odb $(TOP_GRT).odb; \
-		else cp $(TOP_GRT).odb $(TOP_GRT)_flow.odb && cp $(BUILD_ROOT)/top/stamps/global-route $(TOP_GRT)_flow.key; fi && \
+	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+		$(call keep_flow_db,global-route,$(TOP_GRT)) && \
 		$(call top_grt_repair,slow,func) && $(call top_grt_repair,both,func) && \
 		$(call top_grt_repair,fast,func) && $(call top_grt_repair,fast,shift))
 
@@ -172,14 +175,13 @@ top-route: top-grt-repair
 # Repair hold on the routed database, one corner and mode a session, the fast corner first
 # Sign-off times both modes at both corners on extracted parasitics, and the flow repairs hold in the functional
 # mode alone, at global route. A session that finds hold met by the margin leaves the database as it is. The
-# stage rewrites 5_route.odb, so the flow's own database is kept beside it under the key of the route stage.
+# stage rewrites 5_route.odb, starting from the route stage's copy.
 top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc ECO_HOLD_MARGIN=5
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route
-	$(call stage,top,eco,route,flow/top/eco.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
-		if cmp -s $(BUILD_ROOT)/top/stamps/route $(TOP_ROUTE)_flow.key; then cp $(TOP_ROUTE)_flow.odb $(TOP_ROUTE).odb; \
-		else cp $(TOP_ROUTE).odb $(TOP_ROUTE)_flow.odb && cp $(BUILD_ROOT)/top/stamps/route $(TOP_ROUTE)_flow.key; fi && \
+	$(call stage,top,eco,route,flow/top/eco.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+		$(call keep_flow_db,route,$(TOP_ROUTE)) && \
 		$(call top_eco,fast,func) && $(call top_eco,fast,shift) && $(call top_eco,slow,func) && $(call top_eco,slow,shift))
 
 top-final: top-eco

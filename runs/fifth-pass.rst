@@ -134,8 +134,9 @@ Review of the changes since 50cf6e2
 
 Read: flow/top/clock.tcl (the divider's latency), flow/top/grt_repair.tcl, flow/top/eco.tcl, flow/top/route.mk, scripts/flat_design.tcl, the Makefile's stages, signoff/top.toml. Not re-read: the records.
 
-* Written again: the shift mode's release of the clock gates' test enable stands three times, in flow/top/grt_repair.tcl, flow/top/eco.tcl and scripts/flat_design.tcl (``duplicates`` pairs the first two). Not mended: the first two are inputs of stages that top-pass-6's stamps were built under. The eco session's log shows that the release did not take there (STA-1521: the propagated value 1 kept against the case analysis 0), so the shift sessions did not count the gated registers as written; this needs a test before the three are made one.
-* More than it needs: flow/top/eco.tcl takes the wires off the nets of new instances and then off every signal net; the first loop only counts.
+* Written again: the shift mode's release of the clock gates' test enable and the reading of a mode's committed constraints stood in both flow/top/grt_repair.tcl and flow/top/eco.tcl (``duplicates`` paired them); both now call one procedure in flow/top/mode_constraints.tcl, an input of both stages. scripts/flat_design.tcl keeps its own copy, since it links the tiles hierarchically and runs in sta. The eco session's log shows that the release did not take there (STA-1521: the propagated value 1 kept against the case analysis 0), so the shift sessions did not count the gated registers as written; that is left as it is and needs a test.
+* Written again: the Makefile's two stages that rewrite their input database kept the flow's copy with the same five lines; both now call ``keep_flow_db``.
+* Work done twice: flow/top/eco.tcl took the wires off the nets of new and changed instances and then off every signal net; the first loop is gone and the instance counts stay.
 * Wrong depth: the hold repair on the routed database reroutes every signal net, which broke DRC and LVS that the flow's own route had passed; the repair belongs before detailed routing, with the one-corner sessions reading the same constraints, or as a true incremental route. The routing strips and the scan_en case analysis remain as recorded in the fourth pass.
 * flow/top/eco.tcl stops a session that finds hold missed and changes nothing (FLW-9704); that is what stopped the fourth session, as intended, but it also means ``make top-gds`` cannot finish on top-pass-6 without a mend.
 * Path in the keys: the stage stamps hash the names of their input files as well as their contents, and the top's synthesis lists the tile's views under the build folder's absolute path. ``make check-top`` in the main checkout, whose build/ now points at top-pass-6's folder under another name, therefore reran the top's synthesis, floorplan and placement in that folder (10:47 to 10:51) before its checks. The synthesized netlist came out byte for byte the same; the final database, GDS and the sign-off run's inputs were not touched. The keys should hash the files' contents under names relative to the build folder.
@@ -146,3 +147,5 @@ Areas and outlines at RTL freeze
 --------------------------------
 
 From check-top on top-pass-6 and signoff-top-1: the top's own standard cells 2,017 um2 at placement (2,449.8 um2 in the final layout, hold and repair buffers included), each tile's cells 8,164 um2, the SRAMs 6,320 um2; die 154,079 um2, core 152,285 um2. By the specification's definition (all standard cells of both levels and the SRAMs over the top's core) that is 73,649 um2 and 48.4%; the 54% target would give a core of 136,387 um2. With the tiles' outlines counted as macros the core is 85.5% full, so a smaller top outline needs smaller tile outlines first: the tile's cells fill 55.5% of its core at placement (tile-pass-4), against 58%.
+
+These mends leave every database as before, but they change inputs of the top's repair stages, so the next rebuild reruns the top from its repair at global route. Checked after them: each script parses, ``keep_flow_db`` expands to the former commands, and ``read_mode_constraints`` read the shift constraints on top-pass-6's global-route database in an openroad session; the flow was not rerun.

@@ -4,7 +4,7 @@
 # times every mode at every corner on extracted parasitics. This session reads the routed database, extracts it,
 # times hold at one corner (ECO_CORNER = slow or fast) in one mode (ECO_MODE = func or shift) with the committed
 # constraints, and where hold is missed by more than the margin, inserts hold buffers, places them with every
-# other cell held in place, takes the wires off the nets whose pins changed, and routes again. A session that finds
+# other cell held in place, takes the wires off every signal net and routes them again. A session that finds
 # nothing to repair leaves the database as it is.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -26,19 +26,9 @@ foreach library $::env([dict get $library_lists $corner]) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 set eco_block [ord::get_db_block]
 
-# In the shift mode, hold the clock gates' test enable at 0 for timing
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave the gated registers
-# untimed and out of the mean clock arrival that the port budgets count from. Held at 0, the gate passes the
-# clock by the same arc. This is set ahead of the constraints, so that their budgets count the gated registers.
-if { $mode eq "shift" } {
-  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-  if { [llength $gates] == 0 } {
-    utl::error FLW 9703 "No clock gate found for the shift mode"
-  }
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_CONSTRAINTS)
+# Read the mode's committed constraints, with the clock gates' test enable held at 0 in the shift mode
+source [file join [file dirname [info script]] mode_constraints.tcl]
+read_mode_constraints $mode $::env(ECO_CONSTRAINTS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -92,8 +82,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net that touches a new, changed or moved instance
-set changed_nets {}
+# Count the new, changed and moved instances; every signal net is routed again below
 set new_count 0
 set changed_count 0
 foreach inst [$eco_block getInsts] {
@@ -107,22 +96,8 @@ foreach inst [$eco_block getInsts] {
   } else {
     incr new_count
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
 }
-set unwired 0
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "eco: $new_count new and $changed_count changed instances, wires taken off $unwired of [dict size $changed_nets] nets"
+puts "eco: $new_count new and $changed_count changed instances"
 if { $new_count + $changed_count == 0 } {
   utl::error FLW 9704 "Hold is missed by more than $margin ps, and the repair changed no instance"
 }

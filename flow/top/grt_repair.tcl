@@ -50,18 +50,8 @@ if { $corner eq "both" } {
   # timing), and port budgets that count from the register nearest the mean arrival at both corners at once.
   # With the fast corner alone that register lies later: top-pass-6's routed outputs res_data missed hold by
   # 41 ps at FF against a register of the fill buffer's gated tree, where the repair at global route saw none.
-  if { $mode eq "shift" } {
-    # Hold the clock gates' test enable at 0 for timing: OpenSTA passes no rising edge through an ICG whose SE is
-    # held at 1, which would leave the gated registers untimed and out of the mean arrival. Held at 0, the gate
-    # passes the clock by the same arc. Set ahead of the constraints, so that their budgets count those registers.
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if { [llength $gates] == 0 } {
-      utl::error FLW 9604 "No clock gate found for the shift mode"
-    }
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(REPAIR_CONSTRAINTS)
+  source [file join [file dirname [info script]] mode_constraints.tcl]
+  read_mode_constraints $mode $::env(REPAIR_CONSTRAINTS)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
