@@ -75,4 +75,9 @@ Open, each with its figure in `signoff/pending` and runs/fifth-pass.rst:
 - The tile's secant span stage is at 52.7% of the period, under the 60% floor.
 - The hold repair stage's fourth session (shift, SS) stopped at -18.03 ps with no buffer it could insert, and the final stage was run by hand on the third session's database.
 
+Not rebuilt by one target, and not run in this pass:
+
+- `make top-gds` does not finish on top-pass-6 as committed: the hold repair stage's fourth session stops (FLW-9704), and top-pass-6's final database and GDS were made by running the flow's final and GDS steps by hand on the third session's database. The repair stages' scripts were tidied after top-pass-6 (00c3430, behaviour unchanged), and the flow has not been rerun since.
+- Not run on top-pass-6: the four-state simulation and CI (last passed on a clean clone of 7eb535f); the tile's stage timing and register fanout checks are from tile-pass-5, which is unchanged.
+
 The open items are listed in `signoff/pending` with their figures, and `runs/index.rst` gives the runs behind them.
