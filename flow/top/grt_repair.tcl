@@ -165,11 +165,14 @@ if { $corner eq "slow" && $mode eq "func" } {
   set index [row_spans $block]
   set max_length [ord::microns_to_dbu $max_wire_length]
   set step [ord::microns_to_dbu 2.0]
-  for { set round 1 } { $round <= 3 } { incr round } {
+  proc legalize_on_routes {} {
     global_route -start_incremental
     detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
     global_route -end_incremental
     estimate_parasitics -global_routing
+  }
+  for { set round 1 } { $round <= 3 } { incr round } {
+    legalize_on_routes
     set split 0
     set long [long_nets $block $max_length]
     foreach found $long {
@@ -193,6 +196,12 @@ if { $corner eq "slow" && $mode eq "func" } {
       break
     }
     repair_design {*}$repair_args
+  }
+  # Legalize the last round's buffers before the timing repair, which legalizes its own changes with the
+  # detailed placer's default reach of 500 sites and 100 rows: top-pass-7's session stopped there with DPL-0036 on
+  # two split buffers of the third round, standing where their rows were full.
+  if { $split > 0 } {
+    legalize_on_routes
   }
   repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 }

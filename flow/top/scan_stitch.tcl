@@ -88,7 +88,37 @@ for { set k 0 } { $k < 8 } { incr k } {
       set sink [[$iterm getInst] findITerm A]
     }
   }
+  # Take out the buffers that global placement put on the chain's tail net, between the last tile chain and
+  # the port buffer, and start the top flops at the tile's own output
+  # Those buffers follow the route from the tile to the scan output port in the hub. Left in, the first top
+  # flop's scan input came through them: u_tile1's scan_out[3] ran to the port's corner and back to the central
+  # channel, -375.9 ps at SS in top-pass-7's global route.
   set tail_net [$sink getNet]
+  set removed_buffers 0
+  while { 1 } {
+    set driver ""
+    foreach iterm [$tail_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![scan_buffer [$driver getInst]] || [regexp {^(input|output)[0-9]} [[$driver getInst] getName]] } {
+      break
+    }
+    set loads [expr { [llength [$tail_net getITerms]] - 1 + [llength [$tail_net getBTerms]] }]
+    if { $loads != 1 } {
+      utl::error FLW 9310 "Buffer [[$driver getInst] getName] on chain $k's tail drives $loads loads, not one"
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    $sink disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $tail_net
+    $sink connect $input_net
+    set tail_net $input_net
+    incr removed_buffers
+  }
+  puts "Scan stitch: chain $k, $removed_buffers buffers taken off the tail net [$tail_net getName]"
   set segments {}
   lassign [scan_source $tail_net] kind source
   set tail_source $source
