@@ -187,7 +187,12 @@ top-route: top-grt-repair
 # Only the nets that a session changes are routed again. A session that finds hold met by its margin leaves the
 # database as it is, and one that leaves a miss names it in the log and goes on, for sign-off to judge. The stage
 # rewrites 5_route.odb, starting from the route stage's copy.
-top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) \
+# The repair itself is off (ECO_REPAIR = 0), so that the sessions only name the hold misses: in a new session the
+# detailed router takes up every wired net again, and on top-pass-10's route 91 new or changed cells and 182 changed
+# nets took it to 323,984 violations at 20% of its first iteration and to 531,962 at 60%, with and without the
+# guides of the unchanged nets (runs/seventh-pass.rst). The repair at global route has to meet the margins instead.
+ECO_REPAIR ?= 0
+top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=$(ECO_REPAIR) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route

@@ -23,6 +23,10 @@ export CLOCK_LEAF_SIZE = 4
 export CLOCK_LEAF_SPAN = 10
 export CLOCK_LEAF_SLEW = 40
 
+# Clock the divider from the third trunk buffer's net, 240 um along the trunk, so that aclk's path has wire as clk's
+# has (flow/top/clock.tcl)
+export CLOCK_DIVIDER_TAP = clock_trunk_2
+
 # Balance the branches with short chains of the tree's own buffers, counting the tiles' flops from the tile's
 # slow view
 export DELAY_BUFFER = BUFx4f_ASAP7_75t_SL

@@ -413,10 +413,22 @@ foreach cluster $sram_clusters {
   delay_group "SRAM $name" [list $input] {mean_latency $iterms} $target
 }
 
-# Clock the divider from a tap on the port net, delayed so that aclk reaches its flops with the clk flops
+# Clock the divider from a tap on the trunk, delayed so that aclk reaches its flops with the clk flops
+# Clocked from a tap on the port net through a chain of delay buffers, the divider's aclk met clk at SS but ran
+# 182 ps ahead of the hub's flops at FF on top-pass-11's route: the chain is cells alone, while clk crosses about
+# 1,000 um of trunk and branch wire, whose delay barely falls between corners. aclk's crossings into clk then needed
+# more hold buffers at FF than their setup allows at SS. From the trunk, aclk shares part of that wire with clk
+# and runs back to the divider over more. The divider stays by its logic at the hub's south-west corner: moved to
+# the hub's tap, its own nets ran back there and put 884.7 ps on aclk at the tree stage, and clocked from the end of
+# the hub's branch it was 558.8 ps against the target of 454.7 ps (trials of top-pass-12). CLOCK_DIVIDER_TAP names
+# the trunk buffer whose output feeds the divider's tap.
 set divider [[$clock_block findInst {aclk_q$_DFF_P_}] findITerm CLK]
 $divider disconnect
-lassign [trunk_tap divider [[$clock_block findBTerm clk] getNet]] divider_input divider_net
+set divider_feed [$clock_block findInst $::env(CLOCK_DIVIDER_TAP)]
+if { $divider_feed eq "NULL" } {
+  utl::error FLW 9407 "No trunk buffer $::env(CLOCK_DIVIDER_TAP) to clock the divider from"
+}
+lassign [trunk_tap divider [[$divider_feed findITerm Y] getNet]] divider_input divider_net
 $divider connect $divider_net
 estimate_parasitics -placement
 delay_group "divider" [list $divider_input] {divided_latency $aclk_pins $divider} $target

@@ -53,6 +53,15 @@ if { [sta::worst_slack_cmd min] * 1e12 >= $margin } {
   exit
 }
 
+# Name the misses and leave the database as it is while the repair is switched off (ECO_REPAIR, set in the Makefile)
+if { !$::env(ECO_REPAIR) } {
+  set misses $::env(REPORTS_DIR)/${session}_hold.rpt
+  report_checks -path_delay min -group_path_count 500 -slack_max $margin -format end > $misses
+  utl::warn FLW 9706 [format "Hold at %.2f ps in the %s %s session, short of the %s ps margin; the repair is off, the\
+    database stays as routed (%s)" [expr { [sta::worst_slack_cmd min] * 1e12 }] $corner $mode $margin $misses]
+  exit
+}
+
 # Note every instance's master and place, and every signal net's pins
 proc net_pins { net } {
   set pins {}

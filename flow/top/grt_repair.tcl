@@ -186,6 +186,10 @@ if { $corner eq "slow" && $mode eq "func" } {
         continue
       }
       lassign $point longer x y
+      puts [format "grt_repair: %s, %.0f um from (%.1f, %.1f) to (%.1f, %.1f), buffered at (%.1f, %.1f)" \
+        [$net getName] [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]] \
+        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       insert_buffer -buffer_cell [$master getName] -net [get_nets [$net getName]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name split_buffer -net_name split_net
@@ -195,6 +199,9 @@ if { $corner eq "slow" && $mode eq "func" } {
     if { $split == 0 } {
       break
     }
+    # Legalize the split buffers before the repair, which legalizes its own buffers with the detailed placer's
+    # default reach and stopped with DPL-0036 on three split buffers in top-pass-10
+    legalize_on_routes
     repair_design {*}$repair_args
   }
   # Legalize the last round's buffers before the timing repair, which legalizes its own changes with the
@@ -204,6 +211,19 @@ if { $corner eq "slow" && $mode eq "func" } {
     legalize_on_routes
   }
   repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+
+# Repair hold on the global-route estimate
+# A repair on placement parasitics, with the clock wires at their extracted figures, was tried in top-pass-11: routed,
+# it left -25.7 ps of hold at SS and -65.6 ps at FF, mostly on registers whose clock leaves run long, which the
+# placement estimate reads short. The global-route estimate left -6.0 ps at FF in top-pass-10.
+# The core outputs get more margin at FF: the routed hold of res_data lay 21 ps below the estimate there
+# (top-pass-10), where the east strip's registers are clocked a few ps ahead of the mean that the port budgets
+# count from. The margin is an output delay in this session only, not in the committed constraints.
+if { $corner ne "slow" } {
+  set outputs [get_ports {job_ready fill_ready res_valid res_data*}]
+  set_output_delay [expr { -$::env(GRT_REPAIR_OUTPUT_HOLD_MARGIN) }] -min {*}[at_mean_arrival clk] $outputs
+  puts "grt_repair: [llength $outputs] core outputs held $::env(GRT_REPAIR_OUTPUT_HOLD_MARGIN) ps longer for hold"
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -216,6 +236,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_${mode}_$corner.rpt
 estimate_parasitics -global_routing
 report_repair $mode $corner "after repair"
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # Name what is still missed, which the repair on the routed database takes up
 set hold_slack [expr { [sta::worst_slack_cmd min] * 1e12 }]
@@ -224,9 +247,6 @@ if { $hold_slack < $hold_margin } {
   report_checks -path_delay min -group_path_count 200 -slack_max $hold_margin -format end > $misses
   utl::warn FLW 9606 [format "Hold at %.2f ps after the %s %s session, short of its %s ps margin (%s)" \
     $hold_slack $corner $mode $hold_margin $misses]
-}
-if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
-  report_check_types -max_slew -max_capacitance -violators
 }
 if { [info exists max_length] } {
   set left [long_nets [ord::get_db_block] $max_length]

@@ -24,6 +24,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR_SETUP_MARGIN = 5
 export GRT_REPAIR_HOLD_MARGIN_SLOW = 40
 export GRT_REPAIR_HOLD_MARGIN_FAST = 15
+# The core outputs' hold is repaired 15 ps further in the sessions with the fast corner: their routed hold lay
+# 21 ps below the global-route estimate at FF in top-pass-10 (-6.0 ps on res_data).
+export GRT_REPAIR_OUTPUT_HOLD_MARGIN = 15
 
 # Hold margins of the repair on the routed database
 # Sign-off's extraction read the core outputs' hold 12 ps lower at SS and 5 ps lower at FF than the flow's own on
