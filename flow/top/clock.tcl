@@ -399,18 +399,26 @@ foreach cluster $sram_clusters {
 }
 puts [format "Clock tree: tile clock pins at %.1f ps, balancing to %.1f ps" [mean_latency $tile_all] $target]
 delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_all} $target
-delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $target
+
+# Aim the short branches later than the hub by the lag that routing adds to the hub's own tree
+# The hub's tree spans 54 x 268 um of dense rows, and its wires come out slower than the tree stage estimates them,
+# unlike the trunk's and the short branches'. In top-pass-11 the east strip was 10.3 ps ahead of the hub's free
+# tree at the tree stage, and its port registers about 52 ps ahead of the mean arrival in sign-off at SS, where the
+# channel's credit register was 64.7 ps ahead (limit 45.5 ps).
+set lagged [expr { $target + $::env(CLOCK_HUB_LAG) }]
+puts [format "Clock tree: the short branches aim at %.1f ps, %.1f ps after the hub" $lagged $::env(CLOCK_HUB_LAG)]
+delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $lagged
 foreach tap $channel_taps {
   lassign $tap input iterms
-  delay_group [[$input getInst] getName] [list $input] {mean_latency $iterms} $target
+  delay_group [[$input getInst] getName] [list $input] {mean_latency $iterms} $lagged
 }
 foreach tap $tile_taps {
   lassign $tap input iterms
-  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $target
+  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $lagged
 }
 foreach cluster $sram_clusters {
   lassign $cluster name input iterms
-  delay_group "SRAM $name" [list $input] {mean_latency $iterms} $target
+  delay_group "SRAM $name" [list $input] {mean_latency $iterms} $lagged
 }
 
 # Clock the divider from a tap on the trunk, delayed so that aclk reaches its flops with the clk flops
@@ -462,9 +470,15 @@ foreach corner {slow fast} {
       lappend means $name [mean_latency $iterms $corner]
     }
   }
-  set all [expr { [tcl::mathop::+ {*}[dict values $means]] / [dict size $means] }]
+  # Count the short branches without their intended lag
+  set aimed {}
   foreach {name mean} $means {
-    puts [format "Clock tree: %-5s %-24s %6.1f ps, %+6.1f ps from the groups' mean" $corner $name $mean [expr { $mean - $all }]]
+    dict set aimed $name [expr { [string match "hub *" $name] ? $mean : $mean - $::env(CLOCK_HUB_LAG) }]
+  }
+  set all [expr { [tcl::mathop::+ {*}[dict values $aimed]] / [dict size $aimed] }]
+  foreach {name mean} $aimed {
+    puts [format "Clock tree: %-5s %-24s %6.1f ps, %+6.1f ps from the groups' mean, the lag aside" $corner $name \
+      [dict get $means $name] [expr { $mean - $all }]]
     if { abs($mean - $all) > $::env(CLOCK_GROUP_SPREAD) } {
       utl::warn FLW 9406 "$name lies more than $::env(CLOCK_GROUP_SPREAD) ps from the groups' mean at the $corner corner"
     }
