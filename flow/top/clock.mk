@@ -28,9 +28,8 @@ export CLOCK_LEAF_SLEW = 40
 export CLOCK_DIVIDER_TAP = clock_trunk_2
 
 # Balance the branches with short chains of the tree's own buffers, counting the tiles' flops from the tile's
-# slow view, and aim the short branches (east strip, channel, tiles, SRAMs) this much later than the hub (ps), for
-# the delay that routing adds to the hub's tree (flow/top/clock.tcl)
-export CLOCK_HUB_LAG = 45
+# slow view, and aim the channel taps' registers this much later than the rest (ps; flow/top/clock.tcl)
+export CLOCK_CHANNEL_LAG = 15
 export DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
 export TILE_SLOW_LIBERTY = $(TILE_VIEWS)/sado_tile_slow.lib

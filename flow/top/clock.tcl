@@ -400,25 +400,26 @@ foreach cluster $sram_clusters {
 puts [format "Clock tree: tile clock pins at %.1f ps, balancing to %.1f ps" [mean_latency $tile_all] $target]
 delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_all} $target
 
-# Aim the short branches later than the hub by the lag that routing adds to the hub's own tree
-# The hub's tree spans 54 x 268 um of dense rows, and its wires come out slower than the tree stage estimates them,
-# unlike the trunk's and the short branches'. In top-pass-11 the east strip was 10.3 ps ahead of the hub's free
-# tree at the tree stage, and its port registers about 52 ps ahead of the mean arrival in sign-off at SS, where the
-# channel's credit register was 64.7 ps ahead (limit 45.5 ps).
-set lagged [expr { $target + $::env(CLOCK_HUB_LAG) }]
-puts [format "Clock tree: the short branches aim at %.1f ps, %.1f ps after the hub" $lagged $::env(CLOCK_HUB_LAG)]
-delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $lagged
+delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $target
+
+# Aim the channel taps' registers a little later than the rest
+# In top-pass-12's sign-off the credit register, which stands in the central channel on a channel tap, was 46.0 ps
+# ahead of the mean arrival at SS (limit 45.5 ps), and a scan path from tile 3's reset register on a channel tap into
+# the east strip missed hold at FF by 1.6 ps. Aiming every branch after the hub by 45 ps instead (top-pass-13)
+# took the tree stage's hold repair from 3,681 to 4,364 buffers and left about -100 ps of hold at SS routed.
+set lagged [expr { $target + $::env(CLOCK_CHANNEL_LAG) }]
+puts [format "Clock tree: the channel taps aim at %.1f ps, %.1f ps after the rest" $lagged $::env(CLOCK_CHANNEL_LAG)]
 foreach tap $channel_taps {
   lassign $tap input iterms
   delay_group [[$input getInst] getName] [list $input] {mean_latency $iterms} $lagged
 }
 foreach tap $tile_taps {
   lassign $tap input iterms
-  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $lagged
+  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $target
 }
 foreach cluster $sram_clusters {
   lassign $cluster name input iterms
-  delay_group "SRAM $name" [list $input] {mean_latency $iterms} $lagged
+  delay_group "SRAM $name" [list $input] {mean_latency $iterms} $target
 }
 
 # Clock the divider from a tap on the trunk, delayed so that aclk reaches its flops with the clk flops
@@ -437,6 +438,12 @@ if { $divider_feed eq "NULL" } {
   utl::error FLW 9407 "No trunk buffer $::env(CLOCK_DIVIDER_TAP) to clock the divider from"
 }
 lassign [trunk_tap divider [[$divider_feed findITerm Y] getNet]] divider_input divider_net
+# Repeat the clock halfway along the 221 um to the divider: driven from the tap alone, the divider's clock pin had
+# 206.8 ps of slew at TT in top-pass-12's sign-off (limit 60 ps)
+lassign [[$divider_input getInst] getLocation] tap_x tap_y
+lassign [[$divider getInst] getLocation] divider_x divider_y
+set divider_net [clock_buffer $::env(CLOCK_TRUNK_BUFFER) clock_divider_repeater [expr { ($tap_x + $divider_x) / 2 }] \
+  [expr { ($tap_y + $divider_y) / 2 }] $divider_net]
 $divider connect $divider_net
 estimate_parasitics -placement
 delay_group "divider" [list $divider_input] {divided_latency $aclk_pins $divider} $target
@@ -470,10 +477,10 @@ foreach corner {slow fast} {
       lappend means $name [mean_latency $iterms $corner]
     }
   }
-  # Count the short branches without their intended lag
+  # Count the channel taps without their intended lag
   set aimed {}
   foreach {name mean} $means {
-    dict set aimed $name [expr { [string match "hub *" $name] ? $mean : $mean - $::env(CLOCK_HUB_LAG) }]
+    dict set aimed $name [expr { [string match "clock_tap_channel_*" $name] ? $mean - $::env(CLOCK_CHANNEL_LAG) : $mean }]
   }
   set all [expr { [tcl::mathop::+ {*}[dict values $aimed]] / [dict size $aimed] }]
   foreach {name mean} $aimed {
