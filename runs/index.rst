@@ -677,3 +677,133 @@ Records
      - 
      - 
      - SS insertion 846.6 ps, skew 339.6 ps, 82.0 ps inside each tile (before the divider was left out of the skew)
+   * - top-pass-8
+     - 3d034fa
+     - top
+     - global route (own path session before repair)
+     - -234.0
+     - 
+     - 
+     - 0
+     - 
+     - scan tail through the port's corner; credits -126.6, res_valid -106.8, tile resets -78.9 (runs/seventh-pass.rst)
+   * - top-pass-9
+     - ddf6f1e without the placement buffer removal
+     - top
+     - repair at global route
+     - -512.8 (before repair), -206.9 (after)
+     - 
+     - 
+     - 0
+     - 
+     - moved credit register still driving the placement's old buffers
+   * - top-pass-10
+     - ddf6f1e with split buffers legalized before each repair
+     - top
+     - detailed route; own extraction sessions
+     - -186.9 (routed, own extraction)
+     - 
+     - -6.0 (FF, res_data), +30.5 (SS)
+     - 0
+     - router 0
+     - aclk crossings padded with up to 20 hold buffers a path; ECO routing stopped at 531,962 violations
+   * - top-pass-11
+     - ddf6f1e with hold repaired on placement parasitics (not committed)
+     - top
+     - GDS, sign-off whole (signoff-top-p11)
+     - setup met at every corner (sign-off)
+     - 
+     - -21.8 (SS), -66.4 (FF)
+     - 0
+     - router 2 (M6)
+     - port skew 64.7 ps, IR VDD 1.91%, electrical and gate simulation passed
+   * - signoff-top-p11
+     - ddf6f1e layout (top-pass-11), checkout of 7f3aa9b's parent with uncommitted repair changes
+     - top
+     - sign-off, whole, not recorded
+     - met
+     - 
+     - -21.8 (SS), -49.6 (TT), -66.4 (FF)
+     - 
+     - routing 2, LVS 1 short
+     - OPEN: slack, clocks, routing, lvs, ir; electrical and gatesim rows no longer needed
+   * - clock-check-7
+     - 3d034fa check on top-pass-11 with tile-pass-6, tile edge nets joined
+     - top
+     - own clock check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS insertion 686.8 ps, skew 220.9 ps, 82.1 ps inside each tile; divided 483.0 ps; FF all passed
+   * - top-pass-12
+     - 7f3aa9b
+     - top
+     - GDS, sign-off whole (signoff-top-2)
+     - met at every corner (sign-off); +14.8 (flow extraction)
+     - 
+     - -1.6 (FF, one endpoint), met at SS and TT
+     - 0
+     - router 2 (M2)
+     - divider clocked from the trunk; port skew 46.0 ps, divider clock slew 206.8 ps at TT, IR VDD 1.89%
+   * - top-pass-13
+     - 3daa964
+     - top
+     - detailed route; flow extraction only
+     - +18.8 (flow extraction)
+     - 
+     - -101.8 (SS), -131.9 (FF), flow extraction
+     - 0
+     - 
+     - every short branch lagged 45 ps: 4,364 hold buffers at the tree stage; not signed off, lag withdrawn
+   * - clock-check-8
+     - 3d034fa check on top-pass-12 with tile-pass-6, tile edge nets joined
+     - top
+     - own clock check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS insertion 599.1 ps (met), skew 152.5 ps, 82.1 ps inside each tile; divided 464.7 ps; FF all passed
+   * - signoff-top-2
+     - 7f3aa9b layout (top-pass-12)
+     - top
+     - sign-off, whole, recorded
+     - +27.5
+     - 
+     - -1.6 (FF, one endpoint)
+     - 
+     - 14 V7.AUX.1 markers
+     - SIGNOFF FAIL: lvs and levels failed on the run's set-up only; open: routing, ir, drc, slack, clocks
+   * - top-pass-14
+     - c6037f8
+     - top
+     - GDS, sign-off whole (signoff-top-3)
+     - met at every corner (sign-off); +29.1 (flow extraction)
+     - 
+     - met at every corner (sign-off)
+     - 0
+     - router 4 (M6, one short)
+     - divider clock repeated halfway, channel taps 15 ps later; port skew met; IR VDD 1.55%
+   * - signoff-top-3
+     - c6037f8 layout (top-pass-14)
+     - top
+     - sign-off, whole, recorded
+     - met
+     - 
+     - met
+     - 
+     - 14 V7.AUX.1 markers
+     - SIGNOFF FAIL: lvs (M6 short), electrical (one pin), slack (stale pending row only); open: routing, ir, drc, clocks
+   * - clock-check-9
+     - 3d034fa check on top-pass-14 with tile-pass-6, tile edge nets joined
+     - top
+     - own clock check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS insertion 619.4 ps, skew 163.0 ps, 82.1 ps inside each tile; divided 530.9 ps; FF all passed

@@ -15,16 +15,15 @@ tile,timed_endpoints,34578
 tile,wire_length_um,353237
 top,bench_block_latency_cycles,81
 top,bench_jobs_per_16_cycles,8
-top,bench_tile_latency_cycles,70
-top,cell_area_um2,2449.8
-top,core_area_um2,152285
-top,die_area_um2,154079
+top,cell_area_um2,2517.21
+top,core_area_um2,142898
+top,die_area_um2,144346
 top,excepted_endpoints,21
 top,exceptions,7
-top,hold_slack_ns,-0.007824
+top,hold_slack_ns,0.000996
 top,period_ns,0.909
-top,power_mw,251.535
-top,setup_slack_ns,-0.054221
-top,synth_cells,11238
-top,timed_endpoints,18256
-top,wire_length_um,332095
+top,power_mw,224.216
+top,setup_slack_ns,0.043759
+top,synth_cells,11874
+top,timed_endpoints,18932
+top,wire_length_um,274109
