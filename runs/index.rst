@@ -688,7 +688,7 @@ Records
      - 
      - scan tail through the port's corner; credits -126.6, res_valid -106.8, tile resets -78.9 (runs/seventh-pass.rst)
    * - top-pass-9
-     - ddf6f1e without the placement buffer removal
+     - 8896667 without the placement buffer removal
      - top
      - repair at global route
      - -512.8 (before repair), -206.9 (after)
@@ -698,7 +698,7 @@ Records
      - 
      - moved credit register still driving the placement's old buffers
    * - top-pass-10
-     - ddf6f1e with split buffers legalized before each repair
+     - 8896667 with split buffers legalized before each repair
      - top
      - detailed route; own extraction sessions
      - -186.9 (routed, own extraction)
@@ -708,7 +708,7 @@ Records
      - router 0
      - aclk crossings padded with up to 20 hold buffers a path; ECO routing stopped at 531,962 violations
    * - top-pass-11
-     - ddf6f1e with hold repaired on placement parasitics (not committed)
+     - 8896667 with hold repaired on placement parasitics (not committed)
      - top
      - GDS, sign-off whole (signoff-top-p11)
      - setup met at every corner (sign-off)
@@ -718,7 +718,7 @@ Records
      - router 2 (M6)
      - port skew 64.7 ps, IR VDD 1.91%, electrical and gate simulation passed
    * - signoff-top-p11
-     - ddf6f1e layout (top-pass-11), checkout of 7f3aa9b's parent with uncommitted repair changes
+     - 8896667 layout (top-pass-11), checkout of 7f3aa9b's parent with uncommitted repair changes
      - top
      - sign-off, whole, not recorded
      - met

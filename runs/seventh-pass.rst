@@ -46,7 +46,7 @@ The routed-database ECO was tried again on top-pass-10's route (in its own folde
 top-pass-11: sign-off and own clock check
 -----------------------------------------
 
-top-pass-11 (ddf6f1e with the repair on placement parasitics, a change that was tried and not committed) was taken to GDS in /var/cache/sado-rti/build8 with the repair on the routed database off, and ``signoff run signoff/top.toml -j 6`` ran whole on it (signoff-top-p11, not recorded). Results by check:
+top-pass-11 (8896667 with the repair on placement parasitics, a change that was tried and not committed) was taken to GDS in /var/cache/sado-rti/build8 with the repair on the routed database off, and ``signoff run signoff/top.toml -j 6`` ran whole on it (signoff-top-p11, not recorded). Results by check:
 
 * Not finished: DRC, which was stopped after 40 minutes to give its cores to the two runs below; every other check ran.
 * Passed: placement, size, structure, equivalence, design, crossings, grid, parasitics, corners, constrained, exceptions, SDC, bench, power, macros, coverage, RTL, mutants, and the electrical and gate simulation checks' own items. Setup passed at every corner and mode. The electrical and gate simulation checks failed only because their rows in ``signoff/pending`` no longer had anything to cover.
