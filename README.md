@@ -2,7 +2,7 @@
 
 Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core. Traversal sends it one 176-bit job for each ray and base triangle. The block marches the ray through the triangle's height shell in 16 samples, picks the first sign change against the displaced surface, refines the crossing with two secant steps and returns a 64-bit result. Eight identical tiles (`sado_tile`) do the arithmetic, and the top (`sado_top`) holds 256 lattices in eight 256x64 banks, a 64-entry job queue in three 64x64 register files, the dispatcher, the lattice rotation and an AXI4-Lite register file on a divided clock. Both levels are hardened on ASAP7 for 909 ps (1.1 GHz) at the slow corner.
 
-![top-pass-12, routed (top-pass-14 looks the same at this scale), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
+![top-pass-14, routed (make pictures, c6037f8), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
 The design is **not signed off** as a whole. The tile is: tile-pass-6, on the current RTL and a new clock tree, ends its whole sign-off run in SIGNOFF PASS (signoff-tile-8), and its 39 march and secant stages all lie within 60% to 100% of the period. The top is routed on the current RTL in the floorplan that meets the outline goal, and `make top-gds` runs end to end. Its latest layout, top-pass-14, passes setup and hold at every corner and mode, port skew, gate simulation, equivalence and the bench in its whole sign-off run (signoff-top-3, SIGNOFF FAIL); open are one M6 short and three M6 spacings left by the router above the job queue (so LVS fails), one pin's slew (324.4 ps against 320 ps), the divider's clock slew at TT (102.6 ps against 60 ps), VDD drop (1.55% against 1.5%) and 14 markers of V7.AUX.1 at the south edge of the job queue's low register file, as in top-pass-12; every other judged rule clean. Every open item is in `signoff/pending`, and runs/seventh-pass.rst has the runs of this pass.
 
