@@ -47,6 +47,13 @@ proc report_eco { mode corner stage } {
 }
 report_eco $mode $corner "before repair"
 
+# Write the hold paths below a slack to the session's report, and return its path
+proc write_hold_misses { session slack_max } {
+  set misses $::env(REPORTS_DIR)/${session}_hold.rpt
+  report_checks -path_delay min -group_path_count 500 -slack_max $slack_max -format end > $misses
+  return $misses
+}
+
 set margin $::env(ECO_HOLD_MARGIN_[string toupper $corner])
 if { [sta::worst_slack_cmd min] * 1e12 >= $margin } {
   puts "eco: hold is met by $margin ps or more, no repair"
@@ -55,8 +62,7 @@ if { [sta::worst_slack_cmd min] * 1e12 >= $margin } {
 
 # Name the misses and leave the database as it is while the repair is switched off (ECO_REPAIR, set in the Makefile)
 if { !$::env(ECO_REPAIR) } {
-  set misses $::env(REPORTS_DIR)/${session}_hold.rpt
-  report_checks -path_delay min -group_path_count 500 -slack_max $margin -format end > $misses
+  set misses [write_hold_misses $session $margin]
   utl::warn FLW 9706 [format "Hold at %.2f ps in the %s %s session, short of the %s ps margin; the repair is off, the\
     database stays as routed (%s)" [expr { [sta::worst_slack_cmd min] * 1e12 }] $corner $mode $margin $misses]
   exit
@@ -146,8 +152,7 @@ proc report_misses { mode corner session } {
   if { $hold >= 0 } {
     return
   }
-  set misses $::env(REPORTS_DIR)/${session}_hold.rpt
-  report_checks -path_delay min -group_path_count 500 -slack_max 0 -format end > $misses
+  set misses [write_hold_misses $session 0]
   utl::warn FLW 9704 [format "Hold missed by %.2f ps after the %s %s session (%s)" $hold $corner $mode $misses]
 }
 if { [dict size $touched] == 0 } {
