@@ -34,6 +34,9 @@ if { $level eq "tile" } {
   }
 } elseif { $level eq "top" } {
   set utilization_max 54.0
+  # Rails within 4.0 um of a feed of their supply: the core straps every 5.4 um leave 2.7 um in open rows, and a
+  # row that ran 5.3 um from its only feed held the top's largest drop in signoff-top-3
+  set rail_feed_max 4.0
   set top_signal_layer M7
   set top_supply_layer M9
   set supply_pin_layer M9
@@ -203,6 +206,105 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr { $floating == 0 }] "$floating unconnected supply pins"
+
+# Check that each supply via from M7 up lies inside a wire of the supply on both of its layers, and that every M2
+# rail is fed through a via to M3 within rail_feed_max of each of its points
+# A via that pdngen put where a strap ends at the edge of the stripe above stuck out of that stripe (V7.AUX.1 at
+# the job queue's south edge in signoff-top-2 and signoff-top-3).
+if { [info exists rail_feed_max] } {
+  set dbu [expr { double([$tech getDbUnitsPerMicron]) }]
+  set outside 0
+  set rails 0
+  set far 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      result 0 "no supply net $name"
+      continue
+    }
+    set wires {}
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getBlockVia]
+          if { $via eq "NULL" } {
+            set via [$box getTechVia]
+          }
+          lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          dict lappend wires [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set feeds {}
+    foreach via $vias {
+      lassign $via bottom top x0 y0 x1 y1
+      if { $bottom eq "M2" && $top eq "M3" } {
+        dict lappend feeds [expr { ($y0 + $y1) / 2 }] [expr { ($x0 + $x1) / 2 }]
+      }
+      # Vias from M6 to M7 land on the tiles' own M6 pins too, which are not wires of the net
+      if { [[$tech findLayer $bottom] getRoutingLevel] < 7 } {
+        continue
+      }
+      foreach layer [list $bottom $top] {
+        set inside 0
+        if { [dict exists $wires $layer] } {
+          foreach wire [dict get $wires $layer] {
+            lassign $wire a b c d
+            if { $a <= $x0 && $b <= $y0 && $c >= $x1 && $d >= $y1 } {
+              set inside 1
+              break
+            }
+          }
+        }
+        if { !$inside } {
+          if { $outside < 10 } {
+            puts [format "FAIL %s via %s-%s at (%.3f, %.3f) - (%.3f, %.3f) um outside every %s wire of its net" \
+              $name $bottom $top [microns $x0] [microns $y0] [microns $x1] [microns $y1] $layer]
+          }
+          incr outside
+        }
+      }
+    }
+    if { ![dict exists $wires M2] } {
+      result 0 "no M2 rails on $name"
+      continue
+    }
+    foreach wire [dict get $wires M2] {
+      lassign $wire a b c d
+      incr rails
+      set y [expr { ($b + $d) / 2 }]
+      set xs {}
+      if { [dict exists $feeds $y] } {
+        foreach x [dict get $feeds $y] {
+          if { $x >= $a && $x <= $c } {
+            lappend xs $x
+          }
+        }
+      }
+      set xs [lsort -real $xs]
+      if { [llength $xs] == 0 } {
+        set distance [expr { $c - $a }]
+      } else {
+        set distance [expr { max([lindex $xs 0] - $a, $c - [lindex $xs end]) }]
+        for { set i 1 } { $i < [llength $xs] } { incr i } {
+          set distance [expr { max($distance, ([lindex $xs $i] - [lindex $xs [expr { $i - 1 }]]) / 2.0) }]
+        }
+      }
+      if { $distance / $dbu > $rail_feed_max } {
+        if { $far < 10 } {
+          puts [format "FAIL %s rail at y %.3f um from %.3f to %.3f um lies up to %.3f um from a feed (%d feeds)" \
+            $name [expr { $y / $dbu }] [microns $a] [microns $c] [expr { $distance / $dbu }] [llength $xs]]
+        }
+        incr far
+      }
+    }
+  }
+  result [expr { $outside == 0 }] "$outside supply vias from M7 up outside a wire of their own layers"
+  result [expr { $rails > 0 && $far == 0 }] "$far of $rails M2 rails further than $rail_feed_max um from a feed to M3"
+}
 
 # Check that every macro is placed, fixed, inside the core, on the grid and clear of the others
 set illegal 0

@@ -444,6 +444,9 @@ lassign [[$divider_input getInst] getLocation] tap_x tap_y
 lassign [[$divider getInst] getLocation] divider_x divider_y
 set divider_net [clock_buffer $::env(CLOCK_TRUNK_BUFFER) clock_divider_repeater [expr { ($tap_x + $divider_x) / 2 }] \
   [expr { ($tap_y + $divider_y) / 2 }] $divider_net]
+# and end it on a leaf buffer beside the divider: with the repeater alone, the last 100 um of wire, whose resistance
+# came to 3.1 kohm, left 102.6 ps of slew at TT on the divider's clock pin in signoff-top-3
+set divider_net [clock_buffer $::env(CLOCK_LEAF_BUFFER) clock_divider_leaf $divider_x $divider_y $divider_net]
 $divider connect $divider_net
 estimate_parasitics -placement
 delay_group "divider" [list $divider_input] {divided_latency $aclk_pins $divider} $target

@@ -10,7 +10,10 @@ export HUB_WIDTH = 53.892
 export HUB_GAP = 8.64
 export PLAIN_CHANNEL = 3.456
 export BANK_GAP = 1.08
-export QUEUE_GAP = 12.0
+# The register files' south edges stand 1.08 um inside an M8 VSS stripe of the core grid: at 12.0 um they lay
+# 0.018 um inside its north edge, where pdngen joined the register files' M7 straps to it by one row of V7 cuts
+# that stuck out of the stripe (V7.AUX.1 in signoff-top-2 and signoff-top-3).
+export QUEUE_GAP = 13.08
 export QUEUE_SPACING = 6.48
 
 # Keep cell rows 1.08 um clear of every macro

@@ -154,7 +154,7 @@ if { $corner eq "slow" && $mode eq "func" } {
   set max_wire_length [expr { ceil([rsz::find_max_wire_length] * 1e6) }]
   puts [format "grt_repair: maximum wire length %.0f um, the shortest best spacing of the repair's buffers at SS" \
     $max_wire_length]
-  set repair_args [list -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) \
+  set repair_args [list -max_wire_length $max_wire_length -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN) \
     -cap_margin $::env(CAP_MARGIN) -verbose]
   repair_design {*}$repair_args
 

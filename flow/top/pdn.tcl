@@ -17,7 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 sits where the rows between the two columns of lattice banks have a strap pair near each end. At an offset of
+# 0.3 um those rows (18.9 to 28.5 um) had one VDD strap, at their west end, and the next one just past their east end,
+# so a rail ran 5.3 um from its only feed: sign-off (signoff-top-3) put the largest VDD drop, 1.55%, on the SRAM
+# clock leaf buffers at that east end. At 3.54 um no row of the top lies more than 3.8 um from a strap of each
+# supply, and those rows 2.7 um, as elsewhere (offsets checked every 0.108 um with pdngen on the placed macros).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.54
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
@@ -48,8 +53,10 @@ proc sram_grid { name cells m6_spacing m6_pitch } {
   add_pdn_connect -grid $name -layers {M7 M8}
 }
 
-# Put M6 every 1.08 um over the register files and every 2.16 um over the lattice banks
+# Put M6 every 2.16 um over every SRAM
 # The lane and job wires to the tiles of column 0 cross the east column of banks on M6, the only free
-# horizontal layer over a bank.
-sram_grid queue fakeregfile_64x64 0.252 1.08
+# horizontal layer over a bank. Over the register files M6 ran every 1.08 um, and the detailed router left a short
+# and three spacing violations on M6 there (top-pass-14); the register files draw less than half a bank's power,
+# which the banks' 2.16 um carries within the drop limit.
+sram_grid queue fakeregfile_64x64 0.792 2.16
 sram_grid banks fakeram_256x64 0.792 2.16

@@ -22,6 +22,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # 40 ps at SS for half the core outputs. The estimate puts their east clock branch 96 ps late at SS, and the other
 # branches 49 to 79 ps.
 export GRT_REPAIR_SETUP_MARGIN = 5
+# Repair slew at global route to 55% of the limit
+# The global routes' estimate read 193 ps of slew at SS on the 126 um net7235 (placement buffer to _16595_/B in the
+# east strip), which the margin of 35% let pass; extracted after detailed routing it was 324.4 ps (signoff-top-3,
+# limit 320 ps), 1.68 times the estimate. A margin of 45% asks for 176 ps on the estimate.
+export GRT_REPAIR_SLEW_MARGIN = 45
 export GRT_REPAIR_HOLD_MARGIN_SLOW = 40
 export GRT_REPAIR_HOLD_MARGIN_FAST = 15
 # The core outputs' hold is repaired 15 ps further in the sessions with the fast corner: their routed hold lay
