@@ -210,7 +210,10 @@ if { $corner eq "slow" && $mode eq "func" } {
   if { $split > 0 } {
     legalize_on_routes
   }
-  repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+  # Keep the repair's buffers in the setup repair: taking two out joined a split net into a two-pin net of 160 um
+  # along the central channel (net7799, wire7801 to place7766), which read 393 ps of slew at SS against 320 ps
+  # (top-trial-15, on the tile's tree-stage model)
+  repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
 
 # Repair hold on the global-route estimate
