@@ -43,3 +43,26 @@ if { $strips != 64 } {
   utl::error FLW 9701 "Expected 64 routing strips beside 8 tiles, made $strips"
 }
 puts "Route layers: $strips routing obstructions beside the tiles' pin edges"
+
+# Keep the top's wires on M2 and M3 out of a 0.2 um strip beside each SRAM's west and east edges
+# The SRAMs' LEFs cover M1 to M3 with one obstruction over the whole macro. top-pass-15's detailed router ended
+# with 4 M2 spacing violations between signal wires and lattice bank 3's east edge, the edge that faces the logic
+# (top-pass-12 ended with 2 there), since wire ends came within 15 nm of the obstruction. Cells keep 1.0 um from
+# the macros, so the strips cover no cell pin; the SRAMs' own pins lie on M4.
+set sram_strips 0
+foreach inst [$route_block getInsts] {
+  if { [[$inst getMaster] getName] ni {fakeram_256x64 fakeregfile_64x64} } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M2 M3} {
+    set layer [$route_tech findLayer $layer_name]
+    odb::dbObstruction_create $route_block $layer [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $route_block $layer [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
+    incr sram_strips 2
+  }
+}
+if { $sram_strips != 44 } {
+  utl::error FLW 9702 "Expected 44 routing strips beside 11 SRAMs, made $sram_strips"
+}
+puts "Route layers: $sram_strips routing obstructions beside the SRAMs' edges"
