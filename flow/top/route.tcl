@@ -17,52 +17,43 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Route layers: non-default rule taken off $cleared clock nets"
 
+
+# Put a routing obstruction 0.2 um wide on each of some layers beside the west and east edges of every instance
+# of some masters, and stop unless the count is as expected
+proc edge_strips { masters layers expected what } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set strip [ord::microns_to_dbu 0.2]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach layer_name $layers {
+      set layer [$tech findLayer $layer_name]
+      odb::dbObstruction_create $block $layer [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
+      odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
+      incr strips 2
+    }
+  }
+  if { $strips != $expected } {
+    utl::error FLW 9701 "Expected $expected routing strips beside $what, made $strips"
+  }
+  puts "Route layers: $strips routing obstructions beside $what"
+}
+
 # Keep the top's wires on M2, M3, M5 and M6 out of a 0.2 um strip beside each tile's west and east edges
 # The tile's abstract fills M1 to M6 with obstructions right up to its edge pins, which lie on M4. In
 # top-pass-3 the router brought wires and vias of those layers up to the edge and kept 27 violations of
 # spacing and end-of-line rules there until its 44th iteration, when it was ended. With these strips, top-pass-3's
 # tree stage routed to no violation in 7 iterations (a trial in a scratch folder, without the repair stage).
 # Cells keep 2 um from the macros, so the strips cover no cell pin.
-set route_block [ord::get_db_block]
-set route_tech [[ord::get_db] getTech]
-set strip [ord::microns_to_dbu 0.2]
-set strips 0
-foreach inst [$route_block getInsts] {
-  if { [[$inst getMaster] getName] ne "sado_tile" } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer_name {M2 M3 M5 M6} {
-    set layer [$route_tech findLayer $layer_name]
-    odb::dbObstruction_create $route_block $layer [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $route_block $layer [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
-    incr strips 2
-  }
-}
-if { $strips != 64 } {
-  utl::error FLW 9701 "Expected 64 routing strips beside 8 tiles, made $strips"
-}
-puts "Route layers: $strips routing obstructions beside the tiles' pin edges"
+edge_strips sado_tile {M2 M3 M5 M6} 64 "the 8 tiles' pin edges"
 
 # Keep the top's wires on M2 and M3 out of a 0.2 um strip beside each SRAM's west and east edges
 # The SRAMs' LEFs cover M1 to M3 with one obstruction over the whole macro. top-pass-15's detailed router ended
 # with 4 M2 spacing violations between signal wires and lattice bank 3's east edge, the edge that faces the logic
 # (top-pass-12 ended with 2 there), since wire ends came within 15 nm of the obstruction. Cells keep 1.0 um from
 # the macros, so the strips cover no cell pin; the SRAMs' own pins lie on M4.
-set sram_strips 0
-foreach inst [$route_block getInsts] {
-  if { [[$inst getMaster] getName] ni {fakeram_256x64 fakeregfile_64x64} } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer_name {M2 M3} {
-    set layer [$route_tech findLayer $layer_name]
-    odb::dbObstruction_create $route_block $layer [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $route_block $layer [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
-    incr sram_strips 2
-  }
-}
-if { $sram_strips != 44 } {
-  utl::error FLW 9702 "Expected 44 routing strips beside 11 SRAMs, made $sram_strips"
-}
-puts "Route layers: $sram_strips routing obstructions beside the SRAMs' edges"
+edge_strips {fakeram_256x64 fakeregfile_64x64} {M2 M3} 44 "the 11 SRAMs' edges"
