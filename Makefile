@@ -183,7 +183,8 @@ top-route: top-grt-repair
 	$(call stage,top,route,grt-repair,flow/top/route.mk,\
 		$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair the hold left on the routed database, one corner and mode a session, the fast corner first
+# Speed up the setup paths within a margin on the routed database by faster flavours of their cells, which keep
+# the wiring (the slow functional session, first), then repair the hold left, one corner and mode a session
 # Only the nets that a session changes are routed again. A session that finds hold met by its margin leaves the
 # database as it is, and one that leaves a miss names it in the log and goes on, for sign-off to judge. The stage
 # rewrites 5_route.odb, starting from the route stage's copy.
@@ -192,13 +193,17 @@ top-route: top-grt-repair
 # nets took it to 323,984 violations at 20% of its first iteration and to 531,962 at 60%, with and without the
 # guides of the unchanged nets (runs/seventh-pass.rst). The repair at global route has to meet the margins instead.
 ECO_REPAIR ?= 0
+# The slow functional session speeds up setup paths to this slack at SS (ps): on top-pass-15 the flow's extraction
+# read +16.93 ps where sign-off read -4.3 ps (signoff-top-4)
+ECO_SETUP_MARGIN ?= 25
 top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route
 	$(call stage,top,eco,route,flow/top/eco.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		$(call keep_flow_db,route,$(TOP_ROUTE)) && \
-		$(call top_eco,fast,func) && $(call top_eco,fast,shift) && $(call top_eco,slow,func) && $(call top_eco,slow,shift))
+		$(call top_eco,slow,func) && $(call top_eco,fast,func) && $(call top_eco,fast,shift) && $(call top_eco,slow,shift))
 
 top-final: top-eco
 	$(call stage,top,final,eco,flow/top/route.mk flow/top/final.tcl flow/top/final_timing.tcl,\

@@ -1,4 +1,4 @@
-# Top hold repair on the routed database
+# Top setup and hold repair on the routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -46,6 +46,71 @@ proc report_eco { mode corner stage } {
   report_checks -path_delay min -group_path_count 5 -format end
 }
 report_eco $mode $corner "before repair"
+
+# Speed up the cells of the setup paths within a margin by a faster threshold voltage of the same cell, in the slow
+# functional session, which runs first
+# The flavours of a cell share their layout but for the implant, so the routed wires stand as they are. The flow's
+# extraction read +16.93 ps of setup at SS on top-pass-15 where sign-off read -4.3 ps (signoff-top-4, one SRAM read
+# path into a lane register), so paths are sped up to ECO_SETUP_MARGIN on the flow's extraction. Registers, clock
+# gates and the clock tree keep their cells; a cell changes only to an allowed master.
+proc faster_master { name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $name] } {
+      set faster [string range $name 0 end-[string length $from]]$to
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $faster] } {
+          return ""
+        }
+      }
+      return [expr { [[ord::get_db] findMaster $faster] eq "NULL" ? "" : $faster }]
+    }
+  }
+  return ""
+}
+if { $corner eq "slow" && $mode eq "func" } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set swapped 0
+  for { set round 1 } { $round <= 3 && [sta::worst_slack_cmd max] * 1e12 < $setup_margin } { incr round } {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+      if { [get_property $path slack] * 1.0 >= $setup_margin } {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(SDF|DFF|ICG|TIE)} $master] || [[$inst getMaster] isBlock] } {
+          continue
+        }
+        dict set cells [$inst getName] [list $cell $master]
+      }
+    }
+    set count 0
+    dict for {name entry} $cells {
+      lassign $entry cell master
+      set faster [faster_master $master]
+      if { $faster ne "" } {
+        replace_cell $cell [get_lib_cells $faster]
+        incr count
+      }
+    }
+    puts [format "eco: setup round %d, %d cells on paths within %s ps of setup made faster" $round $count $setup_margin]
+    if { $count == 0 } {
+      break
+    }
+    incr swapped $count
+    extract_routes $::env(OBJECTS_DIR)/$session.spef
+    report_eco $mode $corner "after setup round $round"
+  }
+  if { $swapped > 0 } {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  }
+}
 
 # Write the hold paths below a slack to the session's report, and return its path
 proc write_hold_misses { session slack_max } {
