@@ -183,8 +183,9 @@ top-route: top-grt-repair
 	$(call stage,top,route,grt-repair,flow/top/route.mk,\
 		$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Speed up the setup paths within a margin on the routed database by faster flavours of their cells, which keep
-# the wiring (the slow functional session, first), then repair the hold left, one corner and mode a session
+# Speed up the setup paths within a margin on the routed database by faster flavours of their cells (the slow
+# functional session, first) and slow down the hold paths within the hold margin by slower flavours (the fast
+# sessions), which keep each cell's layout and so the wiring; then name the hold left, one corner and mode a session
 # Only the nets that a session changes are routed again. A session that finds hold met by its margin leaves the
 # database as it is, and one that leaves a miss names it in the log and goes on, for sign-off to judge. The stage
 # rewrites 5_route.odb, starting from the route stage's copy.
@@ -197,13 +198,23 @@ ECO_REPAIR ?= 0
 # read +16.93 ps where sign-off read -4.3 ps (signoff-top-4)
 ECO_SETUP_MARGIN ?= 25
 top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=$(ECO_REPAIR) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc
+# The fast sessions slow down hold paths to their hold margin by slower flavours of cells through which every path
+# keeps this much setup at FF (ps); at FF the cells are about twice as fast as at SS, so 600 ps there leaves about
+# 300 ps at SS for the few ps that a slower flavour adds
+ECO_HOLD_SETUP_GUARD ?= 600
+# A session's swaps are made on the routed database in a session of their own (flow/top/eco_swap.tcl)
+# Arguments: corner, mode.
+top_eco_swap = rm -f $(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt && $(call top_eco,$(1),$(2)) && \
+	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_$(2)_$(1) \
+	ECO_SWAPS=$(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route
-	$(call stage,top,eco,route,flow/top/eco.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+	$(call stage,top,eco,route,flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		$(call keep_flow_db,route,$(TOP_ROUTE)) && \
-		$(call top_eco,slow,func) && $(call top_eco,fast,func) && $(call top_eco,fast,shift) && $(call top_eco,slow,shift))
+		$(call top_eco_swap,slow,func) && $(call top_eco_swap,fast,func) && $(call top_eco_swap,fast,shift) && \
+		$(call top_eco,slow,shift))
 
 top-final: top-eco
 	$(call stage,top,final,eco,flow/top/route.mk flow/top/final.tcl flow/top/final_timing.tcl,\

@@ -47,69 +47,91 @@ proc report_eco { mode corner stage } {
 }
 report_eco $mode $corner "before repair"
 
-# Speed up the cells of the setup paths within a margin by a faster threshold voltage of the same cell, in the slow
-# functional session, which runs first
-# The flavours of a cell share their layout but for the implant, so the routed wires stand as they are. The flow's
-# extraction read +16.93 ps of setup at SS on top-pass-15 where sign-off read -4.3 ps (signoff-top-4, one SRAM read
-# path into a lane register), so paths are sped up to ECO_SETUP_MARGIN on the flow's extraction. Registers, clock
-# gates and the clock tree keep their cells; a cell changes only to an allowed master.
-proc faster_master { name } {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+# Change the cells of the paths within a margin to another threshold voltage of the same cell
+# The flavours of a cell share their layout but for the implant, so the routed wires stand as they are. Registers,
+# clock gates and the clock tree keep their cells, and a cell changes only to an allowed master. Setup paths take the
+# next faster flavour (R to L to SL), hold paths the next slower one (SL to L to R), and a cell on a hold path changes
+# only while every path through it keeps ECO_HOLD_SETUP_GUARD ps of setup at this corner.
+proc other_flavour { name delay } {
+  set steps [expr { $delay eq "max" ? {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} :
+    {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} }]
+  foreach {from to} $steps {
     if { [string match *$from $name] } {
-      set faster [string range $name 0 end-[string length $from]]$to
+      set other [string range $name 0 end-[string length $from]]$to
       foreach pattern $::env(DONT_USE_CELLS) {
-        if { [string match $pattern $faster] } {
+        if { [string match $pattern $other] } {
           return ""
         }
       }
-      return [expr { [[ord::get_db] findMaster $faster] eq "NULL" ? "" : $faster }]
+      return [expr { [[ord::get_db] findMaster $other] eq "NULL" ? "" : $other }]
     }
   }
   return ""
 }
-if { $corner eq "slow" && $mode eq "func" } {
-  set setup_margin $::env(ECO_SETUP_MARGIN)
-  set swapped 0
-  for { set round 1 } { $round <= 3 && [sta::worst_slack_cmd max] * 1e12 < $setup_margin } { incr round } {
-    set cells {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-      if { [get_property $path slack] * 1.0 >= $setup_margin } {
+proc swap_flavours { delay margin what } {
+  global mode corner session
+  set swaps [dict create]
+  for { set round 1 } { $round <= 3 && [sta::worst_slack_cmd $delay] * 1e12 < $margin } { incr round } {
+    # Take the paths' output pins first: a slack query re-times the design and frees the paths found (signal 11)
+    set pins {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+      if { [get_property $path slack] * 1.0 >= $margin } {
         continue
       }
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
-          continue
+        # A port's name has no instance part
+        if { [string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output" } {
+          dict set pins [get_full_name $pin] $pin
         }
-        set cell [get_cells -of_objects $pin]
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if { [regexp {^(SDF|DFF|ICG|TIE)} $master] || [[$inst getMaster] isBlock] } {
-          continue
-        }
-        dict set cells [$inst getName] [list $cell $master]
       }
     }
     set count 0
-    dict for {name entry} $cells {
-      lassign $entry cell master
-      set faster [faster_master $master]
-      if { $faster ne "" } {
-        replace_cell $cell [get_lib_cells $faster]
-        incr count
+    dict for {name pin} $pins {
+      if { $delay eq "min" && [get_property $pin slack_max] * 1.0 < $::env(ECO_HOLD_SETUP_GUARD) } {
+        continue
       }
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set other [other_flavour $master $delay]
+      if { [regexp {^(SDF|DFF|ICG|TIE)} $master] || [[$inst getMaster] isBlock] || $other eq "" } {
+        continue
+      }
+      replace_cell $cell [get_lib_cells $other]
+      dict set swaps [$inst getName] $other
+      incr count
     }
-    puts [format "eco: setup round %d, %d cells on paths within %s ps of setup made faster" $round $count $setup_margin]
+    puts [format "eco: %s round %d, %d cells on paths within %s ps changed flavour" $what $round $count $margin]
     if { $count == 0 } {
       break
     }
-    incr swapped $count
     extract_routes $::env(OBJECTS_DIR)/$session.spef
-    report_eco $mode $corner "after setup round $round"
+    report_eco $mode $corner "after $what round $round"
   }
-  if { $swapped > 0 } {
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  # Write the swaps for eco_swap.tcl to make on the routed database as read, and not the database of this session:
+  # the extraction here rewrites the wires, and a database written after it (top-pass-16) held a fifth of the
+  # routed wire segments and failed sign-off's routing rules 13,000 times (signoff-top-5)
+  set swap_file [open $::env(OBJECTS_DIR)/${session}_swaps.txt w]
+  dict for {name master} $swaps {
+    puts $swap_file "$name $master"
   }
+  close $swap_file
+  puts "eco: [dict size $swaps] cells to swap written to $::env(OBJECTS_DIR)/${session}_swaps.txt"
+}
+
+# Speed up the setup paths in the slow functional session, which runs first
+# The flow's extraction read +16.93 ps of setup at SS on top-pass-15 where sign-off read -4.3 ps (signoff-top-4, one
+# SRAM read path into a lane register), so paths are sped up to ECO_SETUP_MARGIN on the flow's extraction.
+if { $corner eq "slow" && $mode eq "func" } {
+  swap_flavours max $::env(ECO_SETUP_MARGIN) setup
+}
+
+# Slow down the hold paths in the fast sessions
+# On top-pass-17 the flow's extraction read -0.52 ps of hold at FF on scan_out[7], where sign-off had read 0.4 ps
+# less than the flow on top-pass-15; the repair that inserts cells is off (below).
+if { $corner eq "fast" } {
+  swap_flavours min $::env(ECO_HOLD_MARGIN_FAST) hold
 }
 
 # Write the hold paths below a slack to the session's report, and return its path

@@ -1,0 +1,30 @@
+# Swap the masters that the slow functional ECO session chose on the routed database
+# The session itself extracts the routes, which rewrites their wires in its database, so its swaps are made here on
+# the routed database as read. Each swap is to another threshold voltage of the same cell, whose layout is the same
+# but for the implant, so the wiring stands as routed.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
+set swap_file [open $::env(ECO_SWAPS)]
+set count 0
+foreach line [split [string trim [read $swap_file]] "\n"] {
+  if { $line eq "" } {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    utl::error FLW 9708 "No instance $name or master $master_name for the swap"
+  }
+  if { ![$inst swapMaster $master] } {
+    utl::error FLW 9709 "Could not swap $name to $master_name"
+  }
+  incr count
+}
+close $swap_file
+puts "eco_swap: $count cells swapped"
+if { $count > 0 } {
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
