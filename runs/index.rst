@@ -807,3 +807,133 @@ Records
      - 
      - 
      - SS insertion 619.4 ps, skew 163.0 ps, 82.1 ps inside each tile; divided 530.9 ps; FF all passed
+   * - top-trial-15
+     - e68d48d, on tile-pass-6's tree-stage model
+     - top
+     - routed, partial sign-off (not recorded)
+     - +40.9 (sign-off, estimate)
+     - 
+     - +0.9 (sign-off, estimate)
+     - 0
+     - router 0
+     - new M5 offset, register-file M6 pitch, queue gap, divider leaf; routing, electrical, clocks, IR and LVS passed; DRC stopped unfinished
+   * - tile-pass-6 (rebuilt)
+     - e68d48d (tile files of d5477a5)
+     - tile
+     - GDS, sign-off whole (signoff-tile-9)
+     - +35.8 (sign-off)
+     - 
+     - +11.2 (sign-off)
+     - 
+     - router 0
+     - rebuilt on a new machine at eight threads; the same figures as before
+   * - signoff-tile-9
+     - e68d48d layout (tile-pass-6, rebuilt)
+     - tile
+     - sign-off, whole, recorded
+     - +35.8
+     - 
+     - +11.2
+     - 
+     - 
+     - SIGNOFF PASS, 27 checks passed
+   * - top-pass-15
+     - faf1c08
+     - top
+     - GDS, sign-off whole (signoff-top-4)
+     - -4.3 (sign-off); +16.9 (flow extraction)
+     - 
+     - met at every corner (sign-off)
+     - 0
+     - router 4 (M2 spacing at bank 3)
+     - grid, floorplan and divider fixes of this pass; check-top passed
+   * - signoff-top-4
+     - faf1c08 layout (top-pass-15)
+     - top
+     - sign-off, whole, recorded
+     - -4.3
+     - 
+     - +2.1
+     - 
+     - 0 markers
+     - SIGNOFF FAIL: slack (one setup endpoint); open: routing (4 M2 spacings); DRC, LVS, IR, electrical and clocks passed
+   * - top-pass-16
+     - c057b7e and db3cd21
+     - top
+     - GDS, ECO database broken
+     - +37.7 (flow extraction, after 704 flavour swaps)
+     - 
+     - -0.52 at FF (flow extraction)
+     - 0
+     - router 0
+     - SRAM edge strips; the ECO session wrote a database with a fifth of the wire segments (signoff-top-5 stopped, not recorded: routing and LVS failed)
+   * - top-pass-17
+     - db3cd21 with the swap session of 980cc3e, without hold swaps (working tree, not committed)
+     - top
+     - GDS, sign-off whole (signoff-top-6)
+     - +54.7 (sign-off)
+     - 
+     - +3.8 at FF (sign-off)
+     - 0
+     - router 0
+     - 704 cells swapped to a faster flavour on the routed database as read; 1,012,905 wire segments as routed
+   * - signoff-top-6
+     - top-pass-17 layout
+     - top
+     - sign-off, whole, recorded
+     - +54.7
+     - 
+     - +3.8
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 29 checks passed
+   * - flat-timing-6, clock-check-10
+     - 980cc3e checks on top-pass-17 with tile-pass-6
+     - both
+     - own flat timing and clock checks
+     - +35.8 (flat, SS)
+     - 
+     - +3.8 at FF (flat)
+     - 
+     - 
+     - flat timing passed; SS insertion 614.5 ps, skew 141.1 ps, 82.1 ps inside each tile; divided 543.5 ps; FF all passed
+   * - scan-shift-7, gate-workload-top-8
+     - top-pass-17 and tile-pass-6 netlists
+     - both
+     - scan shift, workload on routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all chains intact; block latency 81, 8.00 jobs per 16 cycles
+   * - top-pass-18
+     - 980cc3e
+     - top
+     - GDS
+     - +37.7 (flow extraction)
+     - 
+     - +1.53 at FF (flow extraction)
+     - 0
+     - router 0
+     - top-pass-17 plus 34 hold swaps to a slower flavour (33 functional, 1 shift)
+   * - gate-workload-tile-7
+     - tile-pass-6 (rebuilt) netlist
+     - tile
+     - workload on the routed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile latency 70 on every job of full_rate and gaps
+   * - check-top-15
+     - faf1c08 check on top-pass-15's placement
+     - top
+     - floorplan, scan and constraint checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all passed: utilization 52.5%, SLVT 5.9%, 0 supply vias outside their wires, 0 of 5,877 rails over 4.0 um from a feed
