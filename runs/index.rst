@@ -937,3 +937,23 @@ Records
      - 
      - 
      - all passed: utilization 52.5%, SLVT 5.9%, 0 supply vias outside their wires, 0 of 5,877 rails over 4.0 um from a feed
+   * - signoff-top-7
+     - 980cc3e layout (top-pass-18)
+     - top
+     - sign-off, whole, recorded
+     - +54.7
+     - 
+     - +3.8
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 29 checks passed; the signed-off layout of the committed flow
+   * - flat-timing-7
+     - 980cc3e check on top-pass-18 with tile-pass-6
+     - both
+     - own flat timing
+     - +35.8 (flat, SS)
+     - 
+     - +3.8 at FF (flat)
+     - 
+     - 
+     - passed at SS and FF in both modes

@@ -22,7 +22,7 @@ top,excepted_endpoints,21
 top,exceptions,7
 top,hold_slack_ns,0.00383
 top,period_ns,0.909
-top,power_mw,224.205
+top,power_mw,224.204
 top,setup_slack_ns,0.054715
 top,synth_cells,11874
 top,timed_endpoints,18932
