@@ -957,3 +957,13 @@ Records
      - 
      - 
      - passed at SS and FF in both modes
+   * - scan-shift-8, gate-workload-top-9
+     - top-pass-18 and tile-pass-6 netlists
+     - both
+     - scan shift, workload on routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all chains intact; block latency 81, 8.00 jobs per 16 cycles
