@@ -88,7 +88,7 @@ Sign-off of top-pass-18 (signoff-top-7), the layout of the committed flow
 
 top-pass-17's flow was never committed, so top-pass-18 (980cc3e, /var/cache/sado-rti/build15) is the signed-off layout that the committed files rebuild. ``signoff run signoff/top.toml --record -j 7`` ran on it from a second work tree of 980cc3e whose build folder was build15 and whose ``signoff/pending`` was this record's (the lock check compared the locked limits there too): **SIGNOFF PASS**, 29 checks passed, with the same figures as signoff-top-6 (setup +54.7 ps, hold +3.8 ps at FF, IR 1.17% on VDD and 1.16% on VSS, worst slew 274.8 ps, power 224.2 mW). The 34 hold swaps did not touch the worst hold path of sign-off, which lies on a register file's write data. runs/signoff.csv holds this run's figures.
 
-``make check-flat-timing`` on top-pass-18 (flat-timing-7): the same as on top-pass-17 (SS setup +35.8 ps and hold +30.5 ps, FF setup +275.9 ps and hold +3.8 ps, both modes). The clock check was not run again: top-pass-18 has top-pass-17's tree and wiring.
+``make check-flat-timing`` on top-pass-18 (flat-timing-7): the same as on top-pass-17 (SS setup +35.8 ps and hold +30.5 ps, FF setup +275.9 ps and hold +3.8 ps, both modes). The clock check was not run again: top-pass-18 has top-pass-17's tree and wiring. ``make scan-shift`` (scan-shift-8) and ``make gate-workload-top`` (gate-workload-top-9) on top-pass-18: every chain shifted intact; block latency 81 cycles, 8.00 jobs per 16 cycles.
 
 ``bash .ci/run`` on a clean clone of 919d938, with no HOME set, beside the last sign-off run: lock passed, the function checks of both levels, the tile through global placement with its floorplan and constraint checks, the early checks, the model's 40 tests and the four-state simulation each printed their pass lines, in about 11 minutes; its exit status was not captured.
 

@@ -16,8 +16,8 @@ Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pa
 | clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | flat at SS with tile-pass-6 (own check): top-pass-17 614.5 ps at most (lattice bank 7's clock pin), missed, 543.5 ps through the divider, met; top-pass-14 619.4 ps | clock-check-10 on top-pass-17 (the clock tree and wiring of top-pass-18; not run again on it); clock-check-9, c6037f8 |
 | clock skew | 100 ps, 80 ps inside a tile | tile-pass-6: 76.6 ps (sign-off's clock skew); flat at SS (own check): top-pass-17 141.1 ps across the block (473.4 to 614.5 ps), and 82.1 ps inside each tile, missed (163.0 ps in top-pass-14); port registers within 23.5 ps of the mean arrival at SS (sign-off, limit 45.5 ps); clock slew at TT 33.8 ps at most (limit 60 ps) | signoff-tile-9; clock-check-10 and signoff-top-7 on top-pass-18, 980cc3e (signoff-top-6 on top-pass-17: the same figures) |
 | tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals; 70 on every job of tile-pass-6's routed netlist | signoff-tile-9; gate-workload-tile-7 on tile-pass-6 (rebuilt), e68d48d |
-| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-17's routed netlist with tile-pass-6's inside | signoff-top-6; gate-workload-top-8 on top-pass-17 |
-| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-17's routed netlists (1,033 results checked in 3,271 cycles) | signoff-top-6; gate-workload-top-8 on top-pass-17 |
+| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-18's routed netlist with tile-pass-6's inside (and on top-pass-17's) | signoff-top-7; gate-workload-top-9 on top-pass-18, 980cc3e; gate-workload-top-8 on top-pass-17 |
+| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-18's routed netlists (and on top-pass-17's, 1,033 results checked in 3,271 cycles) | signoff-top-7; gate-workload-top-9 on top-pass-18; gate-workload-top-8 on top-pass-17 |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 47,618 cells, buffers and ties aside; 51,495 synthesized (sign-off) | signoff-tile-8 |
 | cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,217 cells at placement; 11,238 synthesized (sign-off size check) | check-top on top-pass-6; signoff-top-1 |
 | utilization | 58% tile, 54% top | tile 56.5% at placement (tile-pass-6), and its final cells (8,622.6 um2) fill 58.6% of the core, over 58% (listed in `signoff/pending`); top 52.5% by the specification's definition at placement of top-pass-15 | check-tile on tile-pass-6; signoff-tile-9; check-top on top-pass-15, faf1c08 |
@@ -28,7 +28,7 @@ Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pa
 | static IR drop | 0.5% tile, 1.5% top | tile 0.155% (sign-off); top-pass-18: VDD 1.17% (at clock_leaf_queue_2), VSS 1.16% (sign-off); 1.55% on VDD in top-pass-14 | signoff-tile-9; signoff-top-7 on top-pass-18, 980cc3e (signoff-top-6 on top-pass-17: the same figures) |
 | DRC, LVS | clean | tile-pass-6: DRC and LVS PASS; top-pass-18: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-9; signoff-top-7 on top-pass-18, 980cc3e (signoff-top-6 on top-pass-17: the same figures) |
 | electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-6: PASS; top-pass-18: PASS, worst slew 274.8 ps at SS against 320 ps | signoff-tile-9; signoff-top-7 on top-pass-18, 980cc3e (signoff-top-6 on top-pass-17: the same figures) |
-| scan | full scan, clock gating | tile-pass-6: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-17 with tile-pass-6's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | scan-shift-7 on tile-pass-6 (rebuilt) and top-pass-17 |
+| scan | full scan, clock gating | tile-pass-6: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-18 and top-pass-17 with tile-pass-6's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | scan-shift-8 on top-pass-18, 980cc3e; scan-shift-7 on tile-pass-6 (rebuilt) and top-pass-17 |
 | mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-8; formal-1; function-3, d5477a5 |
 
 ## Using the repository
