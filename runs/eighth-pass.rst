@@ -92,4 +92,6 @@ top-pass-17's flow was never committed, so top-pass-18 (980cc3e, /var/cache/sado
 
 ``bash .ci/run`` on a clean clone of 919d938, with no HOME set, beside the last sign-off run: lock passed, the function checks of both levels, the tile through global placement with its floorplan and constraint checks, the early checks, the model's 40 tests and the four-state simulation each printed their pass lines, in about 11 minutes; its exit status was not captured.
 
-Not run in this pass: ``make handoff`` on the final databases, the release run, and ``make signoff`` from a clean checkout at one commit.
+``make handoff`` on tile-pass-6 and top-pass-18 (handoff-4, 9 minutes): the views of both levels written one corner a session and every view read back (19 read-back checks passed, each level's LEF, Liberty per corner, SPEF per corner, netlists and SDC per mode).
+
+Not run in this pass: the release run, and ``make signoff`` from a clean checkout at one commit.

@@ -967,3 +967,13 @@ Records
      - 
      - 
      - all chains intact; block latency 81, 8.00 jobs per 16 cycles
+   * - handoff-4
+     - 980cc3e scripts on tile-pass-6 and top-pass-18
+     - both
+     - hand-off views, read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every read-back check passed

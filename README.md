@@ -73,4 +73,4 @@ Open (the first two with their figures in `signoff/pending`):
 - The tile's final cells fill 58.6% of its core, over 58%.
 - The ECO on the routed database swaps cell flavours only; the repair that inserts cells stays off, since a new detailed-route session takes up every wired net again.
 
-Not run in this pass: `make handoff` on the final databases, the release run (`signoff run --release`) and `make signoff` from a clean checkout at one commit; `bash .ci/run` on a clean clone of 919d938 with no HOME set ran every step to its pass line in about 11 minutes (its exit status was not captured).
+`make handoff` on the final databases (tile-pass-6, top-pass-18) wrote every view and read each back (handoff-4). Not run in this pass: the release run (`signoff run --release`) and `make signoff` from a clean checkout at one commit; `bash .ci/run` on a clean clone of 919d938 with no HOME set ran every step to its pass line in about 11 minutes (its exit status was not captured).
