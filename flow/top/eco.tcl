@@ -284,4 +284,7 @@ check_placement
 extract_routes $::env(OBJECTS_DIR)/$session.spef
 report_eco $mode $corner "after repair"
 report_misses $mode $corner $session
+# This database has been through extract_routes, which rewrote the wires of every net in it: written so, top-pass-16
+# lost four fifths of its wire segments (signoff-top-5). The repair is off (ECO_REPAIR); before it is switched on,
+# its cells and wires must be made on the routed database as read, as eco_swap.tcl makes the flavour swaps.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,4 +1,5 @@
-# Swap the masters that the slow functional ECO session chose on the routed database
+# Swap the masters that one ECO session chose (slow functional: faster flavours; fast: slower ones) on the routed
+# database
 # The session itself extracts the routes, which rewrites their wires in its database, so its swaps are made here on
 # the routed database as read. Each swap is to another threshold voltage of the same cell, whose layout is the same
 # but for the implant, so the wiring stands as routed.
