@@ -28,11 +28,17 @@ export CLOCK_LEAF_SLEW = 40
 export CLOCK_DIVIDER_TAP = clock_trunk_2
 
 # Balance the branches with short chains of the tree's own buffers, counting the tiles' flops from the tile's
-# slow view, and aim the channel taps' registers this much later than the rest (ps; flow/top/clock.tcl)
+# slow view divided by the top's growth from this estimate to routed latency, and aim the channel taps' registers
+# this much later than the rest (ps; flow/top/clock.tcl)
 export CLOCK_CHANNEL_LAG = 15
 export DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_ROUTED_GROWTH = 1.2
 export TILE_SLOW_LIBERTY = $(TILE_VIEWS)/sado_tile_slow.lib
+
+# Drive each SRAM clock pin (25 fF) from a strong leaf buffer
+# A BUFx4f there took 67 ps at SS routed, and lattice bank 7's clock arrived at 614.5 ps (clock-check-10).
+export CLOCK_SRAM_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Warn when a group of the top's registers lies this far from the groups' mean at either corner (ps)
 export CLOCK_GROUP_SPREAD = 20

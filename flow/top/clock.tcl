@@ -10,21 +10,6 @@ proc clock_pin_point { pin } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-proc db_pin_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Find the latency of a pin in ps, midway between early and late as sign-off counts it
-proc pin_latency { iterm { corner slow } } {
-  set pin [get_pins [db_pin_name $iterm]]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set value 0.0
-  dict for {clock corners} $found {
-    set value [expr { max($value, [dict get $corners $corner] * 1e12) }]
-  }
-  return $value
-}
-
 # Find the late latency of a pin at the slow corner in ps
 proc pin_late_latency { iterm } {
   set pin [get_pins [db_pin_name $iterm]]
@@ -60,82 +45,6 @@ proc divided_latency { iterms divider } {
     set total [expr { $total + $divider_mid + ($late - $divider_late) * $ratio }]
   }
   return [expr { $total / [llength $iterms] }]
-}
-
-proc mean_latency { iterms { corner slow } } {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr { $total + [pin_latency $iterm $corner] }]
-  }
-  return [expr { $total / [llength $iterms] }]
-}
-
-# Collect the flop clock pins below a net, through buffers but not through clock gates
-proc flop_pins_below { net } {
-  set pins {}
-  set pending [list $net]
-  while { [llength $pending] } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if { [regexp {^(BUF|INV|HB)} $master] } {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if { $output ne "NULL" } {
-          lappend pending $output
-        }
-      } elseif { [regexp {^(SDFH|DFF)} $master] } {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
-}
-
-# Delay the clock into some pins by a chain of buffers beside them until the group reaches the target
-# The group's latency comes from the script given, in ps. Each round adds three quarters of the buffers that the
-# last round's step asks for, since the first buffer also unloads the net before it and so reads short. A
-# group within half a step of 20 ps gets none, since one buffer would overshoot more than it gains.
-set ::delay_index 0
-proc delay_group { label load_pins latency_script target } {
-  set block [ord::get_db_block]
-  set latency [uplevel 1 $latency_script]
-  set start $latency
-  set count 0
-  set step 0.0
-  while { $target - $latency > 0.5 * max($step, 20.0) && $count < 60 } {
-    set location [[[lindex $load_pins 0] getInst] getLocation]
-    set repeat [expr { $step > 0 ? min(60 - $count, max(1, int(0.75 * ($target - $latency) / $step))) : 1 }]
-    for { set i 0 } { $i < $repeat } { incr i } {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_delay_$::delay_index]
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-      place_in_rows [list $buffer]
-      [$buffer findITerm A] connect [[lindex $load_pins 0] getNet]
-      set net [clock_net clock_delay_$::delay_index]
-      [$buffer findITerm Y] connect $net
-      foreach iterm $load_pins {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr ::delay_index
-      incr count
-    }
-    estimate_parasitics -placement
-    set before $latency
-    set latency [uplevel 1 $latency_script]
-    set step [expr { ($latency - $before) / $repeat }]
-    if { $step < 1.0 } {
-      utl::error FLW 9402 "A delay buffer moved $label by [format %.1f $step] ps"
-    }
-  }
-  puts [format "Clock tree: %-22s %6.1f ps, %2d delay buffers, now %6.1f ps against %6.1f ps" \
-    $label $start $count $latency $target]
-  return $latency
 }
 
 # Put a tap buffer on a trunk net beside the net's driver, and return its input pin and output net
@@ -184,7 +93,7 @@ proc clock_cluster { name feed iterms } {
   set index 0
   foreach iterm $iterms {
     set box [$iterm getBBox]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clock_leaf_${name}_$index]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SRAM_LEAF_BUFFER)] clock_leaf_${name}_$index]
     $leaf setLocation [$box xMin] [$box yMin]
     $leaf setPlacementStatus PLACED
     place_in_rows [list $leaf]
@@ -342,8 +251,16 @@ foreach arc {min max} {
   }
 }
 set tile_insertion [expr { ($tile_insertion_min + $tile_insertion_max) / 2 }]
-puts [format "Clock tree: the tile's own insertion %.1f to %.1f ps, balanced at its midpoint %.1f ps" \
-  $tile_insertion_min $tile_insertion_max $tile_insertion]
+
+# Count the tile's insertion at its share of the top's estimate
+# The top's branches arrive later routed than this stage estimates, and the tile's own insertion comes from its view.
+# In top-pass-18 the tile clock pins went from 245.2 ps here (midway) to 293.6 ps late once routed, and the hub from
+# 454.7 ps to 546.7 ps, both 1.2 times as late, while the tiles' flops sat 206.7 ps after their pins, against the
+# view's 209.5 ps. Aimed at the full insertion, the top's registers arrived 46.4 ps after the tiles' flops
+# (clock-check-10), so the insertion counts here divided by that growth.
+set tile_share [expr { $tile_insertion / $::env(CLOCK_ROUTED_GROWTH) }]
+puts [format "Clock tree: the tile's own insertion %.1f to %.1f ps, balanced at its midpoint %.1f ps, %.1f ps here" \
+  $tile_insertion_min $tile_insertion_max $tile_insertion $tile_share]
 
 # Sort the hub's flops into the free tree and one group for each clock gate
 set hub_net [$clock_block findNet clock_hub]
@@ -385,11 +302,11 @@ foreach gate $gates {
   delay_group "[[[lindex $gate 0] getInst] getName]" [list [lindex $gate 0]] {mean_latency [lindex $gate 1]} $gated_latest
 }
 
-# Balance every branch to the tiles' flops, counted at the midpoint of the tile's own insertion
+# Balance every branch to the tiles' flops, counted at the share of the tile's own insertion
 # A branch that is later than that on its own moves the target, and the tiles are then delayed with the rest.
 set hub_all [concat $hub_free {*}[lmap gate $gates { lindex $gate 1 }]]
 set tile_all [concat {*}[lmap tap $tile_taps { lindex $tap 1 }]]
-set tile_target [expr { [mean_latency $tile_all] + $tile_insertion }]
+set tile_target [expr { [mean_latency $tile_all] + $tile_share }]
 set target [expr { max($tile_target, [mean_latency $hub_all], [mean_latency $east_pins]) }]
 foreach tap $channel_taps {
   set target [expr { max($target, [mean_latency [lindex $tap 1]]) }]
@@ -415,7 +332,7 @@ foreach tap $channel_taps {
 }
 foreach tap $tile_taps {
   lassign $tap input iterms
-  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_insertion }} $target
+  delay_group [[$input getInst] getName] [list $input] {expr { [mean_latency $iterms] + $tile_share }} $target
 }
 foreach cluster $sram_clusters {
   lassign $cluster name input iterms

@@ -6,66 +6,7 @@ set clock_db [ord::get_db]
 # Estimate clock wires with the resistance and capacitance that extraction gave top-pass-6's routed trunk
 set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 
-# Move cells that stand off the rows onto the nearest row
-# The tree builder puts branch buffers where the tree's geometry falls, often inside a tile or in the 6 um
-# strip between the lattice banks and the tiles, farther from any row than the legalizer will move a cell.
-proc place_in_rows { insts } {
-  set block [ord::get_db_block]
-  set rows {}
-  foreach row [$block getRows] {
-    lappend rows [$row getBBox]
-  }
-  set moved 0
-  foreach inst $insts {
-    if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach row $rows {
-      set row_x [expr { min(max($x, [$row xMin]), [$row xMax] - $width) }]
-      set row_y [$row yMin]
-      set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
-      if { $best eq "" || $distance < $best } {
-        set best $distance
-        set best_x $row_x
-        set best_y $row_y
-      }
-      if { $distance == 0 } {
-        break
-      }
-    }
-    if { $best > 0 } {
-      $inst setLocation $best_x $best_y
-      incr moved
-    }
-  }
-  return $moved
-}
-
-# Create a net of the clock tree
-# Mark it as a clock net, since the parasitics estimate takes the signal wire's figures (32 ohm and 0.173 fF per
-# um) for any other. top-pass-6's trunk was estimated so, 50 to 115 ps slower at the tile clock pins than
-# extraction after routing.
-proc clock_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# Place a clock buffer driven from a net, and return the net that it drives
-proc clock_buffer { master name x y feed } {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  place_in_rows [list $buffer]
-  [$buffer findITerm A] connect $feed
-  set net [clock_net ${name}_net]
-  [$buffer findITerm Y] connect $net
-  return $net
-}
+source $::env(PROJECT_ROOT)/flow/common/clock_balance.tcl
 
 # Find the point at a distance along a path of corners, or nothing past its end
 proc path_point { corners distance } {
