@@ -350,9 +350,13 @@ Clock tree
 
 ``clk`` enters at the southwest corner. A trunk of BUFx12f buffers (SLVT), one every 120 um, runs east along the south edge, north along the east side of the hub to the central channel and east along the channel to the middle of the tile array. There it splits into a binary tree. Two buffers at the middle drive the wires to the middles of the west and east halves of the array, and two buffers there drive the wires to the tile columns, where a tap buffer on the column's centre line drives the clock pins of the column's north and south tile. The wires double back along the channel, so that every tile clock pin is the same number of buffers and the same length of wire away from the clock pin.
 
-The top's own registers take their clock from the same point in the middle of the array. One branch runs back west along the channel to a tap at the hub's east side, and one runs east to a tap in the east strip. Registers that are placed among the tiles hang on a tap on the branch of the column nearest to them. The tree builder makes a tree below each tap. The clock gates sit on the hub's tree, and each gate drives a tree of its own, whose registers hang in groups of at most four within 10 um on leaf buffers of their own. The SRAMs hang in three clusters (each column of lattice banks, and the job queue) at the end of the hub's branch. Because the tiles and the top's registers share the trunk up to the middle of the array, an error in the estimate of that trunk moves every sink alike.
+The top's own registers take their clock from the same point in the middle of the array. One branch runs back west along the channel to a tap at the hub's east side, and one runs east to a tap in the east strip. Registers that are placed among the tiles hang on a tap on the branch of the column nearest to them. The tree builder makes a tree below each tap. Each clock gate is fed from the end of the hub's branch through a tap of its own and a buffer beside the gate, and drives a tree of its own, whose registers hang in groups of at most four within 10 um on leaf buffers of their own. Hung on the hub's tree instead, lane 1's gate shared a leaf buffer and 55.7 fF of wire with three other gates, and its registers arrived 71.4 ps after lane 0's on average once routed. The SRAMs hang in three clusters (each column of lattice banks, and the job queue) at the end of the hub's branch. Because the tiles and the top's registers share the trunk up to the middle of the array, an error in the estimate of that trunk moves every sink alike.
 
-Every branch is then delayed to one balance point with a chain of BUFx4f buffers (SLVT) at its tap. The balance point is the arrival at the tile clock pins plus the midpoint of the tile's own insertion, which the tree stage reads from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's slow Liberty view. That view must come from a session with the slow corner alone, because with several corners loaded a view takes the wrong corner's figures. Inside the hub, the free registers are delayed to the gated ones first.
+Every branch is then delayed to one balance point with a chain of BUFx4f buffers (SLVT) at its tap. The balance point is the arrival at the tile clock pins plus the midpoint of the tile's own insertion, which the tree stage reads from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's slow Liberty view. That view must come from a session with the slow corner alone, because with several corners loaded a view takes the wrong corner's figures.
+
+The tile's insertion counts at its share of the top's estimate. Routed, the top's branches arrive 1.2 times as late (late arrival over the tree stage's midway estimate) at the tile clock pins and at the top's registers alike, while the tile's insertion comes from its own view and does not grow. In top-pass-18 the tile clock pins went from 245.2 ps to 293.6 ps and the hub from 454.7 ps to 546.7 ps, and the tiles' flops lay 206.7 ps after their pins, against 209.5 ps in the view. Balanced to the full insertion, the top's registers came 46.4 ps after the tiles' flops. The tree stage therefore adds the tile's insertion divided by 1.2 (``CLOCK_ROUTED_GROWTH``). Each SRAM clock pin (25 fF) has a BUFx12f leaf of its own, because a BUFx4f there took 67 ps routed and put lattice bank 7's clock at 614.5 ps.
+
+Inside a tile the tree builder makes one tree for the free registers and one below each clock gate, and balances them only coarsely. The tree stage therefore delays the free tree and each gated tree to the latest of their mean arrivals at SS, with chains of BUFx4f buffers at the free tree's root and at each gate's clock input. On tile-pass-6's placement this took the estimated skew at SS from 65.4 ps to 55.0 ps.
 
 The divider is clocked from a tap beside the clock pin, delayed so that the mean arrival at the ``aclk`` flops meets the balance point. ``s_axi_aclk`` is driven from a buffer next to its port, delayed to the mean arrival at the ``aclk`` flops, because the AXI budgets count from that port.
 

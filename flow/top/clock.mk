@@ -36,9 +36,9 @@ export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_ROUTED_GROWTH = 1.2
 export TILE_SLOW_LIBERTY = $(TILE_VIEWS)/sado_tile_slow.lib
 
-# Drive each SRAM clock pin (25 fF) from a strong leaf buffer
+# Drive each SRAM clock pin (25 fF) and each clock gate from a strong leaf buffer of its own cluster
 # A BUFx4f there took 67 ps at SS routed, and lattice bank 7's clock arrived at 614.5 ps (clock-check-10).
-export CLOCK_SRAM_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_CLUSTER_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Warn when a group of the top's registers lies this far from the groups' mean at either corner (ps)
 export CLOCK_GROUP_SPREAD = 20

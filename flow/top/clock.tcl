@@ -71,7 +71,7 @@ proc trunk_tap { name feed } {
   return [list [$tap findITerm A] $net]
 }
 
-# Drive a set of clock pins from a buffer at their middle, fed from a net through a tap on it, with a small
+# Drive a set of clock pins from a buffer at their middle, fed from a net through a tap on it, with a leaf
 # buffer beside each pin. The returned input is the tap's, so that a delay chain stays by the trunk.
 proc clock_cluster { name feed iterms } {
   set block [ord::get_db_block]
@@ -93,7 +93,7 @@ proc clock_cluster { name feed iterms } {
   set index 0
   foreach iterm $iterms {
     set box [$iterm getBBox]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SRAM_LEAF_BUFFER)] clock_leaf_${name}_$index]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_CLUSTER_LEAF_BUFFER)] clock_leaf_${name}_$index]
     $leaf setLocation [$box xMin] [$box yMin]
     $leaf setPlacementStatus PLACED
     place_in_rows [list $leaf]
@@ -238,6 +238,17 @@ dict for {name iterms} $sram_groups {
   lappend sram_clusters [list $name $input $iterms]
 }
 puts "Clock tree: [llength $sram_clusters] SRAM clusters for [expr { [llength $::held_clock_pins] - [llength $tile_pins] }] SRAM clock pins"
+
+# Feed each clock gate from the end of the hub's branch through a tap and a buffer beside the gate
+# On the hub's tree, lane 1's gate shared a leaf buffer with three other gates on 55.7 fF of wire, and its registers
+# arrived at 624.0 ps on average routed, against 552.6 ps for lane 0's (the top trial on 0ec55b1).
+set gates {}
+foreach name $::held_gates {
+  set inst [$clock_block findInst $name]
+  set input [clock_cluster gate_[llength $gates] $::hub_branch [list [$inst findITerm CLK]]]
+  lappend gates [list $name $input [flop_pins_below [[$inst findITerm GCLK] getNet]]]
+}
+puts "Clock tree: [llength $gates] clock gates fed from the hub's branch"
 estimate_parasitics -placement
 
 # Read the tile's own insertion from its slow view, as the tree builder does
@@ -262,24 +273,16 @@ set tile_share [expr { $tile_insertion / $::env(CLOCK_ROUTED_GROWTH) }]
 puts [format "Clock tree: the tile's own insertion %.1f to %.1f ps, balanced at its midpoint %.1f ps, %.1f ps here" \
   $tile_insertion_min $tile_insertion_max $tile_insertion $tile_share]
 
-# Sort the hub's flops into the free tree and one group for each clock gate
+# Find the hub's free flops
 set hub_net [$clock_block findNet clock_hub]
 set hub_free {}
-set hub_roots {}
 foreach iterm [$hub_net getITerms] {
   if { [$iterm isInputSignal] } {
     set output [[[$iterm getInst] findITerm Y] getNet]
     set below [expr { $output eq "NULL" ? {} : [flop_pins_below $output] }]
     if { [llength $below] } {
       lappend hub_free {*}$below
-      lappend hub_roots $iterm
     }
-  }
-}
-set gates {}
-foreach inst [$clock_block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend gates [list [$inst findITerm CLK] [flop_pins_below [[$inst findITerm GCLK] getNet]]]
   }
 }
 set east_pins [flop_pins_below [$clock_block findNet clock_east]]
@@ -292,30 +295,25 @@ foreach inst [$clock_block getInsts] {
 set aclk_root [[[$clock_block findInst u_aclk_buffer.u_buffer] findITerm Y] getNet]
 set aclk_pins [flop_pins_below $aclk_root]
 
-# Balance the hub's free tree against its gated branches
-set gated_latest 0.0
-foreach gate $gates {
-  set gated_latest [expr { max($gated_latest, [mean_latency [lindex $gate 1]]) }]
-}
-delay_group "hub free tree" $hub_roots {mean_latency $hub_free} $gated_latest
-foreach gate $gates {
-  delay_group "[[[lindex $gate 0] getInst] getName]" [list [lindex $gate 0]] {mean_latency [lindex $gate 1]} $gated_latest
-}
-
 # Balance every branch to the tiles' flops, counted at the share of the tile's own insertion
 # A branch that is later than that on its own moves the target, and the tiles are then delayed with the rest.
-set hub_all [concat $hub_free {*}[lmap gate $gates { lindex $gate 1 }]]
 set tile_all [concat {*}[lmap tap $tile_taps { lindex $tap 1 }]]
 set tile_target [expr { [mean_latency $tile_all] + $tile_share }]
-set target [expr { max($tile_target, [mean_latency $hub_all], [mean_latency $east_pins]) }]
+set target [expr { max($tile_target, [mean_latency $hub_free], [mean_latency $east_pins]) }]
 foreach tap $channel_taps {
   set target [expr { max($target, [mean_latency [lindex $tap 1]]) }]
 }
-foreach cluster $sram_clusters {
+foreach cluster [concat $sram_clusters $gates] {
   set target [expr { max($target, [mean_latency [lindex $cluster 2]]) }]
 }
 puts [format "Clock tree: tile clock pins at %.1f ps, balancing to %.1f ps" [mean_latency $tile_all] $target]
-delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_all} $target
+foreach gate $gates {
+  lassign $gate name input iterms
+  delay_group $name [list $input] {mean_latency $iterms} $target
+}
+
+# Balance the hub's free tree after the gates, whose chains share the end of the hub's branch with its tap
+delay_group "hub tap" [list [[$clock_block findInst clock_tap_hub] findITerm A]] {mean_latency $hub_free} $target
 
 delay_group "east tap" [list [[$clock_block findInst clock_tap_east] findITerm A]] {mean_latency $east_pins} $target
 
@@ -386,7 +384,7 @@ set aclk_mean [divided_latency $aclk_pins $divider]
 delay_group "forwarded clock" [list [$forward findITerm A]] {divided_latency [list [$forward findITerm Y]] $divider} $aclk_mean
 
 # Report each group's mean at both corners, since the port budgets count from the mean at every corner
-set groups [list "hub free" $hub_free "hub gated" [concat {*}[lmap gate $gates { lindex $gate 1 }]] "east strip" $east_pins]
+set groups [list "hub free" $hub_free "hub gated" [concat {*}[lmap gate $gates { lindex $gate 2 }]] "east strip" $east_pins]
 foreach tap $channel_taps {
   lappend groups [[[lindex $tap 0] getInst] getName] [lindex $tap 1]
 }

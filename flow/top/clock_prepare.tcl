@@ -149,13 +149,17 @@ set hub_net [clock_tap hub $hub_x $channel_y $::hub_branch]
 set east_branch [lay_path clock_east_branch [list [list $center_x $channel_y] [list $east_x $channel_y]] $trunk_end]
 set east_net [clock_tap east $east_x $channel_y $east_branch]
 
-# Move the registers to the taps: the hub's and the clock gates to the hub tap, the east strip's to the east
-# tap, and those placed among the tiles to a tap beside their column's tap, on the same branch
+# Move the registers to the taps: the hub's to the hub tap, the east strip's to the east tap, and those placed
+# among the tiles to a tap beside their column's tap, on the same branch
+# The clock gates are held off the tree, since the clock step feeds each from the hub's branch on its own.
 set channel_nets [dict create]
 set counts [dict create hub 0 east 0 channel 0]
+set ::held_gates {}
 foreach iterm $register_pins {
   set x [lindex [[$iterm getInst] getLocation] 0]
-  if { $x < $array_west || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    lappend ::held_gates [[$iterm getInst] getName]
+  } elseif { $x < $array_west } {
     $iterm connect $hub_net
     dict incr counts hub
   } elseif { $x > $array_east } {
@@ -183,7 +187,7 @@ foreach iterm $register_pins {
   }
 }
 puts "Clock preparation: [dict get $counts hub] clock pins on the hub tap, [dict get $counts east] on the east tap,\
-  [dict get $counts channel] on [dict size $channel_nets] channel taps"
+  [dict get $counts channel] on [dict size $channel_nets] channel taps, [llength $::held_gates] clock gates held"
 
 # Give the clock gates the same cells as the rest of the tree, so that gated and free branches scale alike
 # between corners, and the drive for the tree below them
