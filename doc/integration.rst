@@ -4,7 +4,7 @@ Sado-RTI integration notes
 
 Sado-RTI is delivered as one hardened block, ``sado_top``, which contains eight hardened tiles (``sado_tile``). You connect it to traversal on the west edge, to hit processing on the east edge and to the register bus on the south edge. These notes cover what the chip needs beyond the port lists in the Sado-RTI interface document.
 
-Unless a figure names another run, the figures below come from the routed databases of tile-pass-5 and top-pass-6, from their sign-off runs signoff-tile-7 and signoff-top-1, and from handoff-3, the run of ``make handoff`` on those databases. The design is not signed off at the top, and the open items at the end apply to every view.
+Unless a figure names another run, the figures below come from the routed databases of tile-pass-6 and top-pass-18 (built from commit 980cc3e), from their sign-off runs signoff-tile-9 and signoff-top-7, and from handoff-4, the run of ``make handoff`` on those databases. Both levels end their sign-off runs in SIGNOFF PASS. The items under Open items apply to every view.
 
 
 Hand-off views
@@ -43,11 +43,13 @@ The read-back checks are these:
 * The routed top's DEF is read onto the tile's delivered abstract, and the placed tiles are linked to the tile's slow timing view. The abstract's pins must equal those of each tile timing view, plain and late. The top's abstract has the routed top's pins and outline.
 * For each level, corner and mode, the netlist is linked to the cells and to the level's own timing view, whose pins must equal the netlist's ports. The parasitics must cover every net with a load, and the constraints are read and timed. The late views are linked in the same way. Any warning from these sessions fails the target.
 
+In handoff-4 every read-back check passed.
+
 
 Pins
 ----
 
-The top's outline is 555.12 um by 277.56 um, and the tile's is 116.64 um by 130.68 um. The top routes signals on M1 to M7. M8 and M9 carry only its supply grid.
+The top's outline is 537.3 um by 268.65 um, and the tile's is 116.64 um by 130.68 um. The top routes signals on M1 to M7. M8 and M9 carry only its supply grid.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -64,23 +66,23 @@ The top's outline is 555.12 um by 277.56 um, and the tile's is 116.64 um by 130.
    * - ``job_valid``, ``job_ready``, ``job_data``
      - west
      - M4, M6
-     - y = 20.9 to 59.1
+     - y = 11.3 to 49.4
    * - ``fill_valid``, ``fill_ready``, ``fill_data``, ``fill_addr``
      - west
      - M4
-     - y = 32.4 to 59.1
+     - y = 22.8 to 49.5
    * - ``res_valid``, ``res_data``, ``res_credit``
      - east
      - M6
-     - y = 130.5 to 147.2
+     - y = 125.9 to 142.6
    * - ``s_axi_*``, ``rst_n``
      - south
      - M5, M7
-     - x = 6.1 to 50.1
+     - x = 6.1 to 49.9
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - south
      - M7
-     - x = 35.3 to 39.6
+     - x = 34.8 to 39.1
    * - ``VDD``, ``VSS``
      - over the core
      - M9
@@ -103,21 +105,21 @@ Clocks
      - TT
      - FF
    * - ``clk`` at the top's registers, mean
-     - 697.8 ps
-     - 518.6 ps
-     - 414.1 ps
+     - 510.4 ps
+     - 418.5 ps
+     - 371.5 ps
    * - ``aclk`` at the top's registers, mean
-     - 660.7 ps
-     - 475.6 ps
-     - 367.5 ps
+     - 506.9 ps
+     - 395.7 ps
+     - 335.7 ps
    * - ``clk`` at a tile's registers from the tile's pin, mean
-     - 228.6 ps
-     - 174.6 ps
-     - 145.6 ps
+     - 220.6 ps
+     - 169.7 ps
+     - 143.4 ps
 
-The top's means are from signoff-top-1 and the tile's from signoff-tile-7. The tile's timing views give the spread of its tree as a clock tree path on ``clk``, from 180.2 ps to 267.6 ps for a rising edge at SS and from 117.1 ps to 194.0 ps at FF. The top's insertion misses the specification's limit (see Open items).
+The top's means are from signoff-top-7 and the tile's from signoff-tile-9. The tile's timing views give the spread of its tree as a clock tree path on ``clk``, from 165.8 ps to 253.2 ps for a rising edge at SS and from 113.6 ps to 188.1 ps at FF. The block's insertion and skew, timed flat with the tiles' own trees, miss the specification's limits at SS (see Open items).
 
-The block divides ``clk`` by two to make ``aclk`` for the AXI4-Lite slave and forwards it on ``s_axi_aclk``, next to the clock pin on the south edge. Run the AXI side of the register bus on ``s_axi_aclk`` itself and not on a divider of your own, because the AXI ports are timed against that output. In the delivered constraints ``s_axi_aclk`` is a generated clock on the port, and the AXI port budgets of the specification count against it. The divider stops ``s_axi_aclk`` low during the core reset and restarts it when the core reset ends. Your AXI bridge must tolerate a clock that stops and restarts without glitches.
+The block divides ``clk`` by two to make ``aclk`` for the AXI4-Lite slave and forwards it on ``s_axi_aclk``, on the south edge at x = 44.7 um. Run the AXI side of the register bus on ``s_axi_aclk`` itself and not on a divider of your own, because the AXI ports are timed against that output. In the delivered constraints ``s_axi_aclk`` is a generated clock on the port, and the AXI port budgets of the specification count against it. The divider stops ``s_axi_aclk`` low during the core reset and restarts it when the core reset ends. Your AXI bridge must tolerate a clock that stops and restarts without glitches.
 
 The block needs no synchronizer on any port. The job, fill and result ports are synchronous to ``clk``, and the AXI ports to ``s_axi_aclk``.
 
@@ -125,33 +127,27 @@ The block needs no synchronizer on any port. The job, fill and result ports are 
 Timing across the tile's edge
 -----------------------------
 
-A timing view gives each registered output one clock-to-output table. The view writer fills it from the late arrival, and a tool that reads one view then takes the same table for hold. The early arrival is sooner, because the cells' early pin capacitances are smaller and because an output can be reached from several registers. Each level is therefore delivered with two views a corner. The plain view holds the early arrival and the ``_late`` view the late one, and every other table is the same in both. Read the late view for setup and the plain one for hold (``read_liberty -max`` and ``-min`` in OpenSTA). A tool that reads one view reads setup too early by the difference. In handoff-3 this is up to 19.2 ps at SS on the tile (``scan_out[0]``) and 100.4 ps on the top (``job_ready``, 78.2 ps at TT).
+A timing view gives each registered output one clock-to-output table. The view writer fills it from the late arrival, and a tool that reads one view then takes the same table for hold. The early arrival is sooner, because the cells' early pin capacitances are smaller and because an output can be reached from several registers. Each level is therefore delivered with two views a corner. The plain view holds the early arrival and the ``_late`` view the late one, and every other table is the same in both. Read the late view for setup and the plain one for hold (``read_liberty -max`` and ``-min`` in OpenSTA). A tool that reads one view reads setup too early by the difference. In handoff-4 this is up to 18.3 ps at SS on the tile (``job_out_data[98]``) and 208.6 ps on the top (``job_ready``, 153.3 ps at TT).
 
-The top's sign-off reads the tile's plain views, so its hold on paths out of the tiles agrees with flat timing of both levels. Its setup on those paths reads up to 19.2 ps early, where signoff-top-1 had 170 ps or more of slack.
+The top's sign-off reads the tile's plain views, so its hold on paths out of the tiles agrees with flat timing of both levels. Its setup on those paths reads up to 18.3 ps early. Flat timing of both levels reads the tile's netlist and parasitics instead of its views, and it meets setup at SS by 35.8 ps (flat-timing-7).
 
-When you time the levels flat, a net that crosses a tile's edge has its inner part in the tile's parasitics and its outer part in the top's. OpenSTA attaches neither part to the joined net, so such a net is timed with its pin loads alone. Read the joined nets as well, which ``make boundary-parasitics`` writes from the two files into ``BUILD/checks/boundary.spef``. The worst path across the edge shows both effects:
+When you time the levels flat, a net that crosses a tile's edge has its inner part in the tile's parasitics and its outer part in the top's. OpenSTA attaches neither part to the joined net, so such a net is timed with its pin loads alone. Read the joined nets as well, which ``make boundary-parasitics`` writes from the two files into ``BUILD/checks/boundary.spef``. The project's flat check reads them, and its worst hold at SS lies on a path across the edge:
 
-.. list-table:: Hold from ``u_tile4/u_secant_unit.offset[22]`` through ``scan_out[3]`` to ``u_lattice_store.g_lane[6].lane_data_q[51]/SI``
+.. list-table:: Hold from ``u_tile1/u_secant_unit.offset_origin[11]`` through ``scan_out[3]`` to ``tile_reset_n_q[2]/SI``, both modes
    :header-rows: 1
    :widths: 60 20 20
 
    * - Timing
-     - SS, shift
-     - FF, func
-   * - Top with the tile's views of tile-pass-5 (signoff-top-1)
-     - +18.3 ps
-     - +17.3 ps
-   * - Top with the tile's views of handoff-3
-     - +3.0 ps
-     - +8.6 ps
-   * - Flat, joined nets without parasitics (the project's flat check on top-pass-6)
-     - -35.7 ps
-     - -17.7 ps
-   * - Flat, joined nets read (boundary-1)
-     - +3.6 ps
-     - +9.4 ps
+     - SS
+     - FF
+   * - Top with the tile's views of tile-pass-6 (signoff-top-7)
+     - +31.8 ps
+     - +18.7 ps
+   * - Flat, joined nets read (flat-timing-7)
+     - +30.5 ps
+     - not reported
 
-In boundary-1 the project's flat design was timed with the joined nets read as well, at SS in both modes and at FF in the functional mode. Its worst hold is then -7.8 ps at SS and -5.5 ps at FF, on scan inputs of the top's lattice store, as in signoff-top-1, and its worst setup at SS (-31.5 ps inside the top) is unchanged.
+At FF the flat check reports only its worst hold, +3.8 ps inside the top's job queue.
 
 
 Constraints
@@ -187,17 +183,17 @@ The delivered constraints are the project's constraints for each mode, with the 
 
 The core port budgets count from the clock arrival of one register of the top, the one nearest the mean arrival at both SS and FF. The delivered file names that register (``-reference_pin``), so at the chip level the budgets move with the block's tree. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output has a load of 4 fF.
 
-The tile's constraints have the same clocks, derates and held pins, and budget 364 ps each way on every port in the functional mode. Their reference register is a tile register, so within the top they serve only to time the tile on its own.
+The tile's constraints have the core clock with the same uncertainty and derates, hold ``scan_en`` as the top's do, and budget 364 ps each way on every port in the functional mode. Their reference register is a tile register, so within the top they serve only to time the tile on its own.
 
-In the shift mode every clock gate has its test enable held at 1, and OpenSTA then passes no rising edge through the gate, which leaves the gated registers untimed. Read with OpenSTA, the delivered shift constraints therefore give the top +23.2 ps of hold at SS, where sign-off, which times those registers, gives -7.8 ps. To time shift in OpenSTA, hold the gates' ``SE`` pins at 0 in your session, as the project's flat check does. The gate then passes the clock by the same arc.
+In the shift mode every clock gate has its test enable held at 1, and OpenSTA then passes no rising edge through the gate, which leaves the gated registers untimed. The read-back of handoff-4 therefore timed only the top's ungated registers in the shift mode and found +21.5 ps of hold at SS. Sign-off times every register and finds +24.3 ps (signoff-top-7). To time shift in OpenSTA, hold the gates' ``SE`` pins at 0 in your session, as the project's flat check does. The gate then passes the clock by the same arc.
 
 
 Power
 -----
 
-The top's supply pins ``VDD`` and ``VSS`` are its M9 straps, which run north to south, 1.6 um wide, with each rail every 10.8 um. Feed them from bumps about 50 um apart on each rail, with the ``VDD`` and ``VSS`` bumps interleaved and each bump landing on the M9 straps of its rail below it. The top's sign-off analysis used such feed points, three along each strap under each 16 um pad. Each tile's supply pins are its M6 straps, 0.288 um wide, on a 2.7 um pitch per rail, and the top joins them from its M7 straps.
+The top's supply pins ``VDD`` and ``VSS`` are its M9 straps, which run north to south, 1.6 um wide, with each rail every 5.4 um. Feed them from bumps about 50 um apart on each rail, with the ``VDD`` and ``VSS`` bumps interleaved and each bump landing on the M9 straps of its rail below it. The top's sign-off analysis used such feed points, three along each strap under each 16 um pad. Each tile's supply pins are its M6 straps, which run east to west, 0.288 um wide, on a 2.7 um pitch per rail, and the top joins them from its M7 straps.
 
-The static drop limit of 2% per rail is shared between the levels, since their drops add: 0.5% in the tile and 1.5% at the top. The tile drops 0.16% on ``VDD`` and 0.17% on ``VSS`` (signoff-tile-7). The top drops 2.71% on ``VDD`` and 5.21% on ``VSS`` at the job queue register file (signoff-top-1), which misses its share. These figures rest on the SRAM models' typical currents and are estimates.
+The static drop limit of 2% per rail is shared between the levels, since their drops add: 0.5% in the tile and 1.5% at the top. The tile drops 0.139% on ``VDD`` and 0.155% on ``VSS`` (signoff-tile-9). The top drops 1.17% on ``VDD``, at the clock buffer ``clock_leaf_queue_2``, and 1.16% on ``VSS``, at the job queue's high register file (signoff-top-7). Both levels are within their shares. These figures rest on the SRAM models' typical currents and are estimates.
 
 
 Reset sequencing
@@ -224,21 +220,24 @@ The fill rules are in the interface, section Fills. Traversal can keep them with
 Test
 ----
 
-The top has eight scan chains on ``scan_in`` and ``scan_out``, and each tile has four of its own, of 2,058 flops each. Chain k, for k from 0 to 6, runs through the four chains of tile k, and tile 7's chains are added to chains 2, 3, 5 and 6. The top's own ``clk`` registers are stitched in front of ``scan_out`` on chains 0 to 6, and chain 7 carries the 73 ``aclk`` registers alone. The chain order of every chain comes with the hand-off netlist (``scan_chains.tsv`` of the top's build).
+The top has eight scan chains on ``scan_in`` and ``scan_out``, and each tile has four of its own, of 2,099 flops each. Chain k, for k from 0 to 6, runs through the four chains of tile k, and tile 7's chains are added to chains 2, 3, 5 and 6. The top's own ``clk`` registers are stitched in front of ``scan_out`` on chains 0, 1 and 4, and chain 7 carries the 73 ``aclk`` registers alone. The chain order of every chain comes with the hand-off netlist (``scan_chains.tsv`` of the top's build).
 
-.. list-table:: Chain lengths (top-pass-6)
+.. list-table:: Chain lengths (top-pass-18)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Chains
      - Tile chains
      - Flops
-   * - 0, 1, 4
+   * - 0
      - 4
-     - 8,979
+     - 9,200
+   * - 1, 4
+     - 4
+     - 9,199
    * - 2, 3, 5, 6
      - 5
-     - 10,290
+     - 10,495
    * - 7
      - none
      - 73
@@ -251,19 +250,16 @@ Reports
 
 Two reports come with the views. Both are written into ``BUILD/handoff`` and both fail their target when a result misses its limit.
 
-``make stage-timing-report`` writes ``stage_timing.rpt``. It lists every march, pick and secant stage of the tile with the start, end, arrival and slack of its worst path and the share of the 909 ps period that the path uses. A stage is found by the names of the registers that end it, with the stage lists of the project's stage timing check, and its worst path is the worst setup path from any register into one of them. The share is the period less the slack, so it includes setup time, uncertainty and clock skew, and each stage must use between 60% and 100%. Banks that hold a value for several cycles are judged against the upper bound only. The figures rest on the routed tile's netlist and its extracted parasitics, the slow corner's cells, the functional constraints and the built clock tree. They are not sign-off figures. On tile-pass-5, 38 of 39 stages are inside the bounds. The secant span stage uses 52.7%.
+``make stage-timing-report`` writes ``stage_timing.rpt``. It lists every march, pick and secant stage of the tile with the start, end, arrival and slack of its worst path and the share of the 909 ps period that the path uses. A stage is found by the names of the registers that end it, with the stage lists of the project's stage timing check, and its worst path is the worst setup path from any register into one of them. The share is the period less the slack, so it includes setup time, uncertainty and clock skew, and each stage must use between 60% and 100%. Banks that hold a value for several cycles are judged against the upper bound only. The figures rest on the routed tile's netlist and its extracted parasitics, the slow corner's cells, the functional constraints and the built clock tree. They are not sign-off figures. In the project's stage timing check on tile-pass-6, all 39 stages are inside their bounds, and the slowest, the secant multiply stage, uses 96.1%.
 
-``make fanout-report`` writes ``register_fanout.rpt``. It lists every register output of the routed tile with its load count, counted through buffers and inverters. No output may drive more than 24 loads. The cloning step at placement copied every register with more than 23 loads and gave each copy a compact group of the loads. The report names each cloned register with its copies, the load count before cloning and the setup slack through each copy at placement and after routing, and it quotes the step's own record from the placement log. The equivalence of the cloned netlist comes from two checks of the tile's sign-off run, which compare the final netlist with the RTL (``rtl``) and with the synthesized netlist (``equiv``). The report takes them only when that run read the same database, by its checksum. On tile-pass-5 the largest load count is 24, no output of the 8,232 is over the limit, and 265 registers were cloned into 960 copies. The ``equiv`` check proved every register and output equal. The ``rtl`` check proved 8,297 of 8,301 registers, and the last four compare points (carry bits of the interpolation sums) rest on 64 random runs of 20,000 cycles. Both compare with ``scan_en`` at 0 and leave the scan outputs out.
+``make fanout-report`` writes ``register_fanout.rpt``. It lists every register output of the routed tile with its load count, counted through buffers and inverters. No output may drive more than 24 loads. The cloning step at placement copied every register with more than 23 loads and gave each copy a compact group of the loads. The report names each cloned register with its copies, the load count before cloning and the setup slack through each copy at placement and after routing, and it quotes the step's own record from the placement log. The equivalence of the cloned netlist comes from two checks of the tile's sign-off run, which compare the final netlist with the RTL (``rtl``) and with the synthesized netlist (``equiv``). The report takes them only when that run read the same database, by its checksum. On tile-pass-6 the cloning step copied 276 registers into 986 copies, and the project's fanout check finds at most 24 loads, with no output of the 8,396 over the limit. In signoff-tile-9 the ``equiv`` check proved every register and output equal. The ``rtl`` check proved 8,461 of 8,465 registers, and the last four compare points (carry bits of the interpolation sums) rest on 64 random runs of 20,000 cycles. Both compare with ``scan_en`` at 0 and leave the scan outputs out.
 
 
 Open items
 ----------
 
-These items stand in the project's pending list with their figures:
+Three items are open. The first two stand in the project's pending list with their figures.
 
-* The top misses setup by 54.2 ps at SS and hold by 7.8 ps at SS (signoff-top-1).
-* The top's clock insertion (846.6 ps at most) and skew (356.9 ps) miss the specification's limits.
-* Static drop at the top (2.71% and 5.21%) misses its share of 1.5%.
-* The top's DRC and LVS fail after the hold repair on the routed database, and its gate-level simulation fails on an assertion in the tile.
-* The tile's secant span stage uses 52.7% of the period.
-* The project's flat check reads no parasitics on the nets across a tile's edge, so its -35.7 ps of hold at SS is not the design's (see Timing across the tile's edge).
+* The project's own clock check misses at SS on top-pass-18. Insertion reaches 614.5 ps at lattice bank 7's clock pin, against the specification's 600 ps. Skew is 141.1 ps across the block, against 100 ps, and 82.1 ps inside each tile, against 80 ps. These figures were measured in clock-check-10 on top-pass-17, whose clock tree and wiring top-pass-18 keeps.
+* The tile's final cells fill 58.6% of its core, against the specification's 58% (signoff-tile-9).
+* The ECO on the routed top database only swaps cell flavours. Its repair that inserts cells stays off.
