@@ -84,7 +84,7 @@ tile-place: tile-global-place
 		$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 tile-cts: tile-place
-	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl flow/tile/clock_prepare.tcl flow/common/clock_balance.tcl flow/tile/scan.tcl flow/common/scan_stitch.tcl flow/common/repair_held_nets.tcl flow/common/free_held_ports.tcl,\
+	$(call stage,tile,cts,place,flow/tile/clock.mk flow/tile/clock.tcl flow/tile/clock_prepare.tcl flow/tile/scan.tcl flow/common/scan_stitch.tcl flow/common/repair_held_nets.tcl flow/common/free_held_ports.tcl,\
 		$(call orfs,tile) do-cts)
 
 tile-grt: tile-cts

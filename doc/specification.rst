@@ -356,8 +356,6 @@ Every branch is then delayed to one balance point with a chain of BUFx4f buffers
 
 The tile's insertion counts at its share of the top's estimate. Routed, the top's branches arrive 1.2 times as late (late arrival over the tree stage's midway estimate) at the tile clock pins and at the top's registers alike, while the tile's insertion comes from its own view and does not grow. In top-pass-18 the tile clock pins went from 245.2 ps to 293.6 ps and the hub from 454.7 ps to 546.7 ps, and the tiles' flops lay 206.7 ps after their pins, against 209.5 ps in the view. Balanced to the full insertion, the top's registers came 46.4 ps after the tiles' flops. The tree stage therefore adds the tile's insertion divided by 1.2 (``CLOCK_ROUTED_GROWTH``). Each SRAM clock pin (25 fF) has a BUFx12f leaf of its own, because a BUFx4f there took 67 ps routed and put lattice bank 7's clock at 614.5 ps.
 
-Inside a tile the tree builder makes one tree for the free registers and one below each clock gate, and balances them only coarsely. The tree stage therefore delays the free tree and each gated tree to the latest of their mean arrivals at SS, with chains of BUFx4f buffers at the free tree's root and at each gate's clock input. On tile-pass-6's placement this took the estimated skew at SS from 65.4 ps to 55.0 ps.
-
 The divider is clocked from a tap beside the clock pin, delayed so that the mean arrival at the ``aclk`` flops meets the balance point. ``s_axi_aclk`` is driven from a buffer next to its port, delayed to the mean arrival at the ``aclk`` flops, because the AXI budgets count from that port.
 
 Insertion
