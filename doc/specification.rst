@@ -383,7 +383,7 @@ Insertion is the late arrival at SS with the 5% OCV derate, from the clock pin t
      - 600 ps
      -
 
-With tile-pass-5 the balance point lies at 243.8 + 223.9 = 467.7 ps as the tree stage counts it (midway between early and late). The late arrival at the top's registers is then 491.2 to 515.7 ps, at the SRAMs 500.9 to 506.8 ps and at the ``aclk`` flops 495.4 to 496.7 ps (clock-2, estimates).
+With tile-pass-6 the balance point lies at 245.2 + 209.5 / 1.2 = 419.8 ps as the tree stage counts it (midway between early and late). Routed and timed flat at SS (top-pass-19, clock-check-12), the tile clock pins see 282.8 to 288.0 ps, the latest flop or SRAM 553.9 ps and the ``aclk`` flops at most 492.4 ps.
 
 The tree stage estimates clock wires at 22 ohm and 0.09 fF per um, the values that extraction gave the routed trunk of top-pass-6 (21 to 24 ohm and 0.07 to 0.10 fF per um, pins included). Every net that the clock scripts create is marked as a clock net, because the estimate takes the signal wire's figures (32 ohm and 0.173 fF per um) for any other net. top-pass-6's trunk nets were estimated so, which put its tile clock pins at 416 to 424 ps after the tree stage, where extraction after routing gave 301 to 369 ps.
 
@@ -401,15 +401,15 @@ Skew is the spread of the late arrival at SS. It must stay at or below 100 ps ac
      - Derivation
    * - Tile clock pins
      - 10 ps
-     - Equal branches of the binary trunk. clock-2 has 0.7 ps.
+     - Equal branches of the binary trunk. top-pass-19 has 5.2 ps routed (clock-check-12).
    * - Inside a tile
      - 80 ps
-     - The tile's own limit. tile-pass-5 has 82.0 ps in the flat check on top-pass-6.
+     - The tile's own limit. tile-pass-6 has 82.1 ps in the flat check on top-pass-19.
    * - Top registers and SRAMs
      - 20 ps
      - Each group's mean within 20 ps of the balance point, which lies in the middle of the tiles' window.
 
-The tiles' flops then span at most 90 ps, and the top's registers lie inside that window, so the block stays within 100 ps. clock-2 gives 88.0 ps (442.9 to 530.8 ps), where the tile's own spread in its view (87.4 ps) sets the width.
+The tiles' flops then span at most 90 ps, and the top's registers lie inside that window, so the block stays within 100 ps. top-pass-19 gives 87.2 ps routed (466.7 to 553.9 ps, clock-check-12).
 
 Port registers
 ^^^^^^^^^^^^^^

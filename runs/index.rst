@@ -977,3 +977,103 @@ Records
      - 
      - 
      - every read-back check passed
+   * - tile-pass-7
+     - 0ec55b1 and 329539e tile files
+     - tile
+     - GDS and views (no sign-off run)
+     - +6.5 (global route)
+     - 
+     - +8.0 (global route)
+     - 0
+     - router 0
+     - rejected: clock skew 130.0 ps at SS routed (lattice rows late after the tree stage's balance); cells 57.93% of the core
+   * - top-trial-19
+     - 0ec55b1 top files on tile-pass-6's views
+     - top
+     - routed, ECO, final
+     - +41.2 (flow, after ECO)
+     - 
+     - +8.6 at FF (flow)
+     - 0
+     - router 0
+     - trial of the top's new aim and SRAM leaves; no GDS merge, no sign-off run
+   * - clock-check-11
+     - 0ec55b1 check on top-trial-19 with tile-pass-6
+     - both
+     - own clock check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed at SS: insertion 631.4 ps (lane 1), skew 131.9 ps, 82.1 ps inside each tile; top registers 10.1 ps after the tiles' flops on average
+   * - ci-9b6efaa
+     - 9b6efaa, clean clone
+     - both
+     - bash .ci/run with PATH alone in the environment and HOME empty
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, about 13 minutes
+   * - tile-release-1
+     - 9b6efaa, tile-pass-6
+     - tile
+     - sign-off with --release
+     - +35.8
+     - 
+     - +11.2
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks passed
+   * - top-pass-19
+     - 9b6efaa
+     - top
+     - GDS
+     - +42.6 (flow extraction)
+     - 
+     - +6.1 at SS (flow extraction)
+     - 0
+     - router 0
+     - gate clusters fed from the hub's branch, tile insertion counted at 1/1.2; 94 setup swaps
+   * - signoff-top-8
+     - 9b6efaa layout (top-pass-19)
+     - top
+     - sign-off, whole, recorded
+     - +6.5
+     - 
+     - +5.2
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 29 checks passed; IR 1.25% and 1.22%, power 224.6 mW
+   * - clock-check-12, flat-timing-8
+     - 9b6efaa checks on top-pass-19 with tile-pass-6
+     - both
+     - own clock check and flat timing
+     - +6.5 (flat, SS)
+     - 
+     - +5.2 at FF (flat)
+     - 
+     - 
+     - insertion 553.9 ps and block skew 87.2 ps passed, 82.1 ps inside each tile missed; flat timing passed at SS and FF in both modes
+   * - scan-shift-9, gate-workload-top-10
+     - top-pass-19 and tile-pass-6 netlists
+     - both
+     - scan shift, workload on routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all chains intact; block latency 81, 8.00 jobs per 16 cycles
+   * - handoff-5, check-top-16
+     - 9b6efaa scripts on tile-pass-6 and top-pass-19
+     - both
+     - hand-off views read back; floorplan checks on the placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every read-back check passed; every floorplan check passed (utilization 52.5%, SLVT 5.9%)

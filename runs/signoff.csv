@@ -15,15 +15,15 @@ tile,timed_endpoints,34578
 tile,wire_length_um,353237
 top,bench_block_latency_cycles,81
 top,bench_jobs_per_16_cycles,8
-top,cell_area_um2,2641.66
+top,cell_area_um2,2620.61
 top,core_area_um2,142898
 top,die_area_um2,144346
 top,excepted_endpoints,21
 top,exceptions,7
-top,hold_slack_ns,0.00383
+top,hold_slack_ns,0.0052
 top,period_ns,0.909
-top,power_mw,224.204
-top,setup_slack_ns,0.054715
+top,power_mw,224.643
+top,setup_slack_ns,0.006537
 top,synth_cells,11874
 top,timed_endpoints,18932
-top,wire_length_um,267282
+top,wire_length_um,269162
