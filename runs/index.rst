@@ -1077,3 +1077,13 @@ Records
      - 
      - 
      - every read-back check passed; every floorplan check passed (utilization 52.5%, SLVT 5.9%)
+   * - top-release-1
+     - 9b6efaa, top-pass-19
+     - top
+     - sign-off with --release
+     - +6.5
+     - 
+     - +5.2
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 30 checks passed

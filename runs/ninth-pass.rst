@@ -33,7 +33,7 @@ The flat clock check on top-pass-18 with tile-pass-6 (clock-check-10) was dumped
 * The top's registers arrived 46.4 ps after the tiles' flops on average. The tree stage balances every branch to the tile clock pins plus the midpoint of the tile's own insertion from its view (245.2 + 209.5 = 454.7 ps, midway estimate). Routed, the top's branches grew alike to 1.2 times that estimate as late arrival (tile pins 293.6 ps, hub 546.7 ps), but the tiles' own 206.7 ps did not grow, since they come from the routed tile.
 * Each lattice bank's clock pin (25 fF) hung on a BUFx4f leaf, which took 67 ps at SS routed (bank 7 at 614.5 ps).
 * Inside the tile, the gated branches of the secant spans, job context and tags were early and two lattice rows late: the tree builder balances the clock gates against the free tree only coarsely (82.1 ps of skew flat, 76.6 ps in the tile's own sign-off).
-* The tile's 5,800 hold buffers (BUFx2, 422 um2), mostly on scan inputs, were what took its cells over 58% of the core. Its hold margin of 15 ps left +11.2 ps at sign-off. Repairing hold alone on tile-pass-6's tree stage database gave 362 um2 at 15 ps, 271 um2 at 10 ps and 224 um2 at 8 ps. The HB delay cells, which the platform keeps out of use, gave 358 um2 at 15 ps, no gain.
+* The tile's 5,800 hold buffers (BUFx2, 422 um2), mostly on scan inputs, were what took its cells over 58% of the core. Its hold margin of 15 ps left +11.2 ps at sign-off. On tile-pass-6's tree stage database, whose repair had put 4,959 BUFx2 (362 um2) on hold at 15 ps, a repair of hold alone with those buffers removed needed 271 um2 at 10 ps and 224 um2 at 8 ps. With the HB delay cells, which the platform keeps out of use, it needed 358 um2 at 15 ps (3,508 HB4xp67), no gain.
 
 tile-pass-7: a balanced tile tree and a lower hold margin, rejected
 --------------------------------------------------------------------
@@ -146,7 +146,8 @@ Own checks on top-pass-19 with tile-pass-6
 Release runs and CI
 -------------------
 
-* ``signoff run signoff/tile.toml --release`` on tile-pass-6 (tile-release-1): SIGNOFF PASS, 28 checks passed, with signoff-tile-9's figures.
+* ``signoff run signoff/tile.toml --release`` on tile-pass-6 (tile-release-1), with the eighth pass's pending list: SIGNOFF PASS, 28 checks passed, with signoff-tile-9's figures.
+* ``signoff run signoff/top.toml --release`` on top-pass-19 (top-release-1), with the pending list of this record: SIGNOFF PASS, 30 checks passed, with signoff-top-8's figures (its record check compared them with runs/signoff.csv).
 * ``bash .ci/run`` on a clean clone of 9b6efaa, started with only PATH in its environment and HOME empty (ci-9b6efaa): lock, the function checks of both levels with mutants and coverage, the tile through global placement with its floorplan and constraint checks, the early checks, the model's 40 tests and the four-state simulation passed, and it exited with status 0 after about 13 minutes.
 
 Not run: ``make signoff`` from a clean checkout at one commit, which takes about four and a half hours serially.

@@ -1,0 +1,74 @@
+=====================
+Sado-RTI release 1.0
+=====================
+
+Release 1.0 is Sado-RTI as built from commit 9b6efaa: the tile of tile-pass-6 and the top of top-pass-19, both routed to GDS with hand-off views. The RTL and the flow have not changed since that commit, and the tile's flow files are still those of tile-pass-6 (d5477a5). Both levels end their sign-off runs in SIGNOFF PASS, with the release bars too. Two targets of the specification are still missed by the project's own checks, and they are listed below with their best figures.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Run
+     - Level
+     - Result
+   * - tile-pass-6
+     - tile
+     - routed, no violation, views written one corner a session
+   * - signoff-tile-9
+     - tile
+     - SIGNOFF PASS, 27 checks passed, setup +35.8 ps, hold +11.2 ps
+   * - tile-release-1
+     - tile
+     - ``signoff run --release``: SIGNOFF PASS, 28 checks passed
+   * - top-pass-19
+     - top
+     - routed, no violation, GDS with the tile merged
+   * - signoff-top-8
+     - top
+     - SIGNOFF PASS, 29 checks passed, setup +6.5 ps, hold +5.2 ps
+   * - top-release-1
+     - top
+     - ``signoff run --release``: SIGNOFF PASS, 30 checks passed, with signoff-top-8's figures
+   * - flat-timing-8, clock-check-12
+     - both
+     - flat timing passed at SS and FF in both modes; clock insertion 553.9 ps and block skew 87.2 ps passed, 82.1 ps inside each tile missed
+   * - handoff-5
+     - both
+     - ``make handoff``: every view of both levels written one corner a session and read back, 19 read-back checks passed
+   * - scan-shift-9, gate-workload-top-10
+     - both
+     - every chain shifted intact; block latency 81 cycles, 8.00 jobs per 16 cycles on the routed netlists
+   * - ci-9b6efaa
+     - both
+     - ``bash .ci/run`` on a clean clone: every step passed, exit status 0
+
+The figures of each run are in the run table (runs/index.rst) and its records, the ninth pass for the runs above.
+
+What is signed off
+------------------
+
+Each level passes every check of the sign-off command: the bench, coverage and mutants on the RTL, gate simulation, equivalence, clock-domain crossings, setup and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port budgets and port skew, slew, capacitance and fanout, placement, routing, the power grid and static IR drop, DRC and LVS. The project's own checks pass for flat timing across the hierarchy, the block's clock insertion and skew, the divided clock's insertion, scan shift through every chain, the four-state simulation, the stage timing and register fanout of the tile, and latency and throughput on the routed netlists.
+
+What is not
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Best figure
+     - Cause
+   * - Skew inside a tile, 80 ps at most
+     - 82.1 ps (tile-pass-6 in top-pass-19, flat at SS)
+     - The tree builder balances the tile's clock gates against its free tree only coarsely. A balance on placement estimates (tile-pass-7) made it 130.0 ps routed, because the lattice rows' gated trees are far slower routed than estimated.
+   * - Tile utilization, 58% at most
+     - 58.6% (tile-pass-6, cells over core, 59.0% with the tap cells)
+     - 5,800 hold buffers, mostly on scan inputs, at a hold margin of 15 ps. tile-pass-7 filled 57.93% at 8 ps but was rejected for its skew.
+
+Both stand in the project's pending list. They need one more hardening of the tile with a tree balanced on routed or global-route parasitics.
+
+Not run for this release: ``make signoff`` from a clean checkout at one commit. The levels were built by ``make`` from committed files in build folders whose stages are keyed on their inputs' content, at eight threads, and tile-pass-6 was rebuilt once from its committed files with the same result. A serial ``make signoff`` takes about four and a half hours on this machine (tile 115 minutes, top 60, and their sign-off runs 35 each), which did not fit in the session that built top-pass-19.

@@ -4,7 +4,7 @@ Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core
 
 ![top-pass-19, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
-Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-6, signoff-tile-9, and its release run tile-release-1) and the top (top-pass-19, built from 9b6efaa, signoff-top-8), with setup +6.5 ps and hold +5.2 ps at the top, and DRC, LVS, IR drop (1.25%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass for flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (553.9 ps) and skew (87.2 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. They miss the skew inside each tile (82.1 ps against 80 ps), and the tile's final cells fill 58.6% of its core against 58%. Both misses stand in `signoff/pending`, so the design is not yet at every target of the specification. The release note is doc/release.rst, and the details are in runs/ninth-pass.rst.
+Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-6, signoff-tile-9, release run tile-release-1) and the top (top-pass-19, built from 9b6efaa, signoff-top-8, release run top-release-1), with setup +6.5 ps and hold +5.2 ps at the top, and DRC, LVS, IR drop (1.25%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass for flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (553.9 ps) and skew (87.2 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. They miss the skew inside each tile (82.1 ps against 80 ps), and the tile's final cells fill 58.6% of its core against 58%. Both misses stand in `signoff/pending`, so the design is not yet at every target of the specification. The release note is doc/release.rst, and the details are in runs/ninth-pass.rst.
 
 ## Targets and measured results
 
@@ -54,7 +54,7 @@ Results go to `build/`, which a fresh checkout creates empty. `python3 tests/gen
 
 ## Documents
 
-The specification, the interface, the integration notes and the design review table are in `doc/`. The run records are in `runs/`.
+The specification, the interface, the integration notes, the design review table and the release note are in `doc/`. The run records are in `runs/`.
 
 ## Status
 
@@ -62,7 +62,7 @@ RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reas
 
 Closed so far:
 
-- Both levels are signed off on the current RTL: signoff-tile-9 (tile-pass-6) and signoff-top-8 (top-pass-19, 9b6efaa), each SIGNOFF PASS. The tile's release run (`signoff run --release`, tile-release-1) passed as well.
+- Both levels are signed off on the current RTL: signoff-tile-9 (tile-pass-6) and signoff-top-8 (top-pass-19, 9b6efaa), each SIGNOFF PASS. The release runs (`signoff run --release`, tile-release-1 and top-release-1) passed as well.
 - The block's clock insertion and skew now meet the specification (runs/ninth-pass.rst). The top's tree counts the tile's insertion at its share of the top's estimate (the top's branches grow 1.2 times from the tree stage's estimate to routed), each SRAM clock pin and each clock gate hangs on a BUFx12f leaf of a cluster of its own, fed from the end of the hub's branch, and every cluster is balanced to the common target. Insertion went from 614.5 ps to 553.9 ps and block skew from 141.1 ps to 87.2 ps.
 - Flat timing across the hierarchy passes at SS and FF in both modes; all 8 top scan chains and the tile's 4 shift intact on the routed netlists; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
 - `bash .ci/run` on a clean clone of 9b6efaa, with only PATH in its environment and HOME empty, passed every step and exited with status 0 in about 13 minutes.
