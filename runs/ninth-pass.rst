@@ -43,7 +43,7 @@ tile-pass-7 (0ec55b1 and 329539e, build16, a copy of tile-pass-6's folder from i
 * After the tree builder, the tree stage delayed the free tree (at the root buffer of ``clk_regs``) and each clock gate's tree (at the gate's clock input) to the latest of their mean arrivals at SS on the placement estimate, with BUFx4f chains: 37 delay buffers on 54 branches. The estimated skew at SS fell from 65.4 ps to 55.0 ps for the rising edge (68.9 to 57.1 ps for the falling one).
 * The hold margin went from 15 to 8 ps. The tree stage's repair took 2,647 hold buffers in place of 4,959, and the stage's cells filled 57.14% of the core, against 58.26% on tile-pass-6.
 * At global route the flow's repair of setup and hold stopped with the scan inputs of lattice row 2 of entry 2 47.9 ps short of hold (RSZ-0064, from -86.3 ps), behind the root net of the row's clock gate. That net reaches eight branch buffers across 67 um, and the global route's estimate put 48.5 fF and 74 ps on it at FF. A repair of hold alone on the same routes met the 8 ps margin with 290 buffers, so the stage repeated the hold repair on its own (25 more insertions, hold +8.0 ps). With the setup margin there at 10 ps in place of 20 ps, the stage's cells filled 57.93% of the core (58.01% at 20 ps).
-* Detailed route: 19,592 violations after the first iteration, then 3,826, 3,257, 194, 35, 20, 20 and none after the 7th, in 82.5 minutes.
+* Detailed route: 19,592 violations after the first iteration, then 3,826, 3,257, 194, 35, 20, 20 and none after the 7th, in 82.5 minutes. Layout picture: runs/pictures/tile_pass7_route.png.
 
 The routed tile, timed with its own extraction at SS in OpenSTA, has 130.0 ps of clock skew (197.7 to 327.6 ps for the rising edge), against 76.6 ps in tile-pass-6's sign-off. The lattice rows' gated trees, which the placement estimate had put 20 ps early and the tree stage had delayed by one or two buffers each, arrive 25 to 90 ps after the free tree. Their root nets are slower routed than the placement estimate says, so a balance made on that estimate moves them the wrong way. tile-pass-7 was rejected without a sign-off run, tile-pass-6 stays the tile, and its flow files returned to tile-pass-6's (9b6efaa). Its utilization would have met the specification. A tile tree balanced on routed or global-route parasitics, and root nets that reach fewer buffers, are left to a later pass.
 
@@ -51,6 +51,8 @@ top-trial-19: the top's new aim on tile-pass-6
 -----------------------------------------------
 
 top-trial-19 (0ec55b1's top files, build16, later moved to build16-trial) was built on tile-pass-6's routed views, which lay in the copied tile folder. The tree stage counted the tile's insertion (165.8 to 253.2 ps, midpoint 209.5 ps) at 174.6 ps. The hub's gated branches, which the free tree is first delayed to, then set the target (435.9 ps), and the tile clock pins were delayed from 245.2 to 257.5 ps. The flow's sessions on the routed database, one corner each, read setup -60.9 ps at SS before the ECO's flavour swaps (405 cells) and +41.2 ps after, and hold +8.6 ps at FF and +33.2 ps at SS.
+
+Layout picture: runs/pictures/top_trial19_route.png.
 
 ``make check-clock-tree`` on it with tile-pass-6 (clock-check-11):
 
@@ -151,3 +153,14 @@ Release runs and CI
 * ``bash .ci/run`` on a clean clone of 9b6efaa, started with only PATH in its environment and HOME empty (ci-9b6efaa): lock, the function checks of both levels with mutants and coverage, the tile through global placement with its floorplan and constraint checks, the early checks, the model's 40 tests and the four-state simulation passed, and it exited with status 0 after about 13 minutes.
 
 Not run: ``make signoff`` from a clean checkout at one commit, which takes about four and a half hours serially.
+
+Weaknesses found on reading the change
+--------------------------------------
+
+These were found by reading the top's clock scripts after top-pass-19 and are left as they are, because any edit of those files changes the tree stage's key and rebuilds the signed-off top from its tree stage.
+
+* The growth of 1.2 from the tree stage's estimate to routed late arrival is a calibration from top-pass-18 alone. It corrects the estimate's result, not the estimate, and a change of floorplan or tree can move it. Clock wire figures for the estimate taken from the routed tree would be the fix at the cause.
+* A clock gate's cluster is built by the SRAM clusters' procedure, so each single gate gets a tap, a driver beside the gate and a leaf beside that, where a tap and one buffer beside the gate would do.
+* The clock gates are held off the tree in a list of their own beside the held tile and SRAM clock pins, which could carry them too.
+* The routed-database stage's fast session read hold -11.28 ps on 86 scan inputs of the hub where sign-off read +5.2 ps at worst (signoff-top-8), and OpenSTA with the flow's extraction read +14.0 ps on the worst of them. The session's hold figure is therefore not a sign-off figure, and its hold swaps act on a pessimistic view.
+
