@@ -65,7 +65,7 @@ PLACE_FLOW = flow/common/supplies.tcl flow/common/free_held_ports.tcl
 
 # Tile
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts check-tile
-.PHONY: tile-grt tile-route tile-final tile-views
+.PHONY: tile-grt tile-route tile-eco tile-final tile-views
 
 tile-synth:
 	$(call stage,tile,synth,,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.mk constraints/tile_func.sdc,\
@@ -95,8 +95,26 @@ tile-route: tile-grt
 	$(call stage,tile,route,grt,,\
 		$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-tile-final: tile-route
-	$(call stage,tile,final,route,,\
+# Balance the routed clock tree by the flavours of clock gates and their root buffers (flow/tile/clock_eco.tcl):
+# the slow functional session chooses the swaps, flow/common/eco_swap.tcl makes them on the routed database as
+# read, and a session in each corner and mode checks them. The stage rewrites 5_route.odb, starting from the route
+# stage's copy.
+TILE_ROUTE = $(BUILD_ROOT)/tile/5_route
+TILE_CLOCK_SWAPS = $(BUILD_ROOT)/tile/objects/5_4_clock_eco_swaps.txt
+tile_clock_eco = $(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_$(3)_$(2)_$(1) \
+	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_TASK=$(3) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/tile_$(2).sdc ECO_SWAPS=$(TILE_CLOCK_SWAPS)
+
+tile-eco: tile-route
+	$(call stage,tile,eco,route,flow/tile/clock_eco.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/tile_func.sdc constraints/tile_shift.sdc,\
+		$(call keep_flow_db,route,$(TILE_ROUTE)) && mkdir -p $(BUILD_ROOT)/tile/objects && rm -f $(TILE_CLOCK_SWAPS) && \
+		$(call tile_clock_eco,slow,func,choose) && \
+		$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_swap \
+			ECO_SWAPS=$(TILE_CLOCK_SWAPS) && \
+		$(call tile_clock_eco,slow,func,check) && $(call tile_clock_eco,slow,shift,check) && \
+		$(call tile_clock_eco,fast,func,check) && $(call tile_clock_eco,fast,shift,check))
+
+tile-final: tile-eco
+	$(call stage,tile,final,eco,,\
 		$(call orfs,tile) do-finish do-gds)
 
 # Write the routed views and parasitics, one corner a session
@@ -168,13 +186,13 @@ top_grt_repair = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_re
 
 # A stage that rewrites its input database keeps the flow's own copy beside it under the key of the stage before,
 # and a repeated run starts from that copy. Arguments: the stage before, the database without extension.
-keep_flow_db = if cmp -s $(BUILD_ROOT)/top/stamps/$(1) $(2)_flow.key; then cp $(2)_flow.odb $(2).odb; \
-	else cp $(2).odb $(2)_flow.odb && cp $(BUILD_ROOT)/top/stamps/$(1) $(2)_flow.key; fi
+keep_flow_db = if cmp -s $(dir $(2))stamps/$(1) $(2)_flow.key; then cp $(2)_flow.odb $(2).odb; \
+	else cp $(2).odb $(2)_flow.odb && cp $(dir $(2))stamps/$(1) $(2)_flow.key; fi
 
 # The repair rewrites 5_1_grt.odb, starting from the global-route stage's copy.
 TOP_GRT = $(BUILD_ROOT)/top/5_1_grt
 top-grt-repair: top-global-route
-	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+	$(call stage,top,grt-repair,global-route,flow/top/grt_repair.tcl flow/common/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		$(call keep_flow_db,global-route,$(TOP_GRT)) && \
 		$(call top_grt_repair,slow,func) && $(call top_grt_repair,slow,shift) && $(call top_grt_repair,both,func) && \
 		$(call top_grt_repair,fast,func) && $(call top_grt_repair,fast,shift))
@@ -204,14 +222,14 @@ top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_L
 # keeps this much setup at FF (ps); at FF the cells are about twice as fast as at SS, so 600 ps there leaves about
 # 300 ps at SS for the few ps that a slower flavour adds
 ECO_HOLD_SETUP_GUARD ?= 600
-# A session's swaps are made on the routed database in a session of their own (flow/top/eco_swap.tcl)
+# A session's swaps are made on the routed database in a session of their own (flow/common/eco_swap.tcl)
 # Arguments: corner, mode.
 top_eco_swap = rm -f $(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt && $(call top_eco,$(1),$(2)) && \
-	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_$(2)_$(1) \
+	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_$(2)_$(1) \
 	ECO_SWAPS=$(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route
-	$(call stage,top,eco,route,flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+	$(call stage,top,eco,route,flow/top/eco.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		$(call keep_flow_db,route,$(TOP_ROUTE)) && \
 		$(call top_eco_swap,slow,func) && $(call top_eco_swap,fast,func) && $(call top_eco_swap,fast,shift) && \
 		$(call top_eco,slow,shift))

@@ -404,12 +404,14 @@ Skew is the spread of the late arrival at SS. It must stay at or below 100 ps ac
      - Equal branches of the binary trunk. top-pass-19 has 5.2 ps routed (clock-check-12).
    * - Inside a tile
      - 80 ps
-     - The tile's own limit. tile-pass-6 has 82.1 ps in the flat check on top-pass-19.
+     - The tile's own limit. tile-pass-6 as routed has 82.1 ps in the flat check on top-pass-19; the routed clock ECO below takes the tile to 68.9 ps on its own extraction (tile-pass-8).
    * - Top registers and SRAMs
      - 20 ps
      - Each group's mean within 20 ps of the balance point, which lies in the middle of the tiles' window.
 
 The tiles' flops then span at most 90 ps, and the top's registers lie inside that window, so the block stays within 100 ps. top-pass-19 gives 87.2 ps routed (466.7 to 553.9 ps, clock-check-12).
+
+The tile's tree is built by the tree builder on placement estimates: a BUFx16f root, BUFx4 to BUFx12 below it, leaf clusters of 20 registers within 40 um, and levels balanced across the clock gates. Routed, three of the lattice rows' gated trees come late. All 24 row trees of the lattice file overlap in one area about 25 um by 45 um, and the root nets of three of them (one BUFx16f to eight BUFx12 across the row) detour on M4 to 121 to 192 um of wire, against about 80 um for the others, so that their root stage takes 67 to 75 ps at SS in place of 32 to 35 ps. The tile's ECO stage on the routed database therefore measures every register's clock arrival on the routed extraction at SS and slows each clock gate whose registers come earlier than the latest register less 70 ps, by slower flavours of the gate and then of its root buffer (SLVT to LVT to RVT). A flavour has the cell's layout but for the implant, so the routing stands. The 10 ps left of the 80 ps cover the top's clock slew at the tile pin and the flat check's own reading. Sessions in both corners and modes then check setup and hold on the swapped database.
 
 Port registers
 ^^^^^^^^^^^^^^

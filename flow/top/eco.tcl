@@ -21,7 +21,7 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 set eco_block [ord::get_db_block]
 
 # Read the mode's committed constraints
-source [file join [file dirname [info script]] mode_constraints.tcl]
+source [file join [file dirname [info script]] .. common mode_constraints.tcl]
 read_mode_constraints $mode $::env(ECO_CONSTRAINTS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]

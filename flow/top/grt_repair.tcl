@@ -29,7 +29,7 @@ foreach loaded_corner $loaded {
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # Read the mode's committed constraints
-source [file join [file dirname [info script]] mode_constraints.tcl]
+source [file join [file dirname [info script]] .. common mode_constraints.tcl]
 read_mode_constraints $mode $::env(REPAIR_CONSTRAINTS)
 
 # Leave the divided clocks' hold paths to the one-corner sessions when both corners are loaded, since their

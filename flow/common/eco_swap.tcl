@@ -1,5 +1,5 @@
-# Swap the masters that one ECO session chose (slow functional: faster flavours; fast: slower ones) on the routed
-# database
+# Swap the masters that one ECO session chose on the routed database (the top's sessions: faster flavours at SS,
+# slower ones at FF; the tile's clock session: slower clock gates and root buffers)
 # The session itself extracts the routes, which rewrites their wires in its database, so its swaps are made here on
 # the routed database as read. Each swap is to another threshold voltage of the same cell, whose layout is the same
 # but for the implant, so the wiring stands as routed.
@@ -13,7 +13,8 @@ foreach line [split [string trim [read $swap_file]] "\n"] {
   if { $line eq "" } {
     continue
   }
-  lassign $line name master_name
+  # Split on white space, not as a Tcl list, which would take the backslashes out of escaped names
+  lassign [regexp -all -inline {\S+} $line] name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if { $inst eq "NULL" || $master eq "NULL" } {
