@@ -35,3 +35,33 @@ foreach net [$final_block getNets] {
 }
 puts "final: renamed [llength $renamed] nets that shared a name with an instance or with a port of another net\
   ([join [lrange $renamed 0 4] {, }][expr { [llength $renamed] > 5 ? ", ..." : "" }])"
+
+# Take the routing strips beside the tiles' and SRAMs' edges (flow/top/route.tcl) out of the final database
+# They only keep the router's wires 0.2 um further from the macros than the macros' own abstracts ask, and are no
+# layout. The flow deletes every routing obstruction before it writes the final DEF, but after 6_final.odb, and
+# sign-off's routing check reads that database: top-pass-20's router ended with one M6 wire of bus_data_q[135]
+# 61 nm from the strip west of tile 4, 0.26 um from the tile's own abstract (signoff-top-9, FAIL in routing).
+# Only obstructions that are such a strip go, and the stage stops unless all 108 are found.
+set strip_width [ord::microns_to_dbu 0.2]
+set macro_edges [dict create]
+foreach inst [$final_block getInsts] {
+  if { [[$inst getMaster] getName] in {sado_tile fakeram_256x64 fakeregfile_64x64} } {
+    set box [$inst getBBox]
+    dict set macro_edges [list [expr { [$box xMin] - $strip_width }] [$box yMin] [$box xMin] [$box yMax]] 1
+    dict set macro_edges [list [$box xMax] [$box yMin] [expr { [$box xMax] + $strip_width }] [$box yMax]] 1
+  }
+}
+set strips {}
+foreach obstruction [$final_block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [dict exists $macro_edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] } {
+    lappend strips $obstruction
+  }
+}
+if { [llength $strips] != 108 } {
+  utl::error FLW 9710 "Found [llength $strips] routing strips beside the macros' edges, not 108"
+}
+foreach obstruction $strips {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "final: took out [llength $strips] routing strips beside the macros' edges"
