@@ -44,8 +44,11 @@ Runs
    * - ci-9b6efaa
      - both
      - ``bash .ci/run`` on a clean clone: every step passed, exit status 0
+   * - release-build-1
+     - both
+     - ``make signoff`` from a clean checkout of 95e3514 (9b6efaa's RTL, constraints and flow): tile and top SIGNOFF PASS, own checks as above, status 1 from the listed skew miss
 
-The figures of each run are in the run table (runs/index.rst) and its records, the ninth pass for the runs above.
+The figures of each run are in the run table (runs/index.rst) and its records, the ninth pass for the runs above and the tenth pass for release-build-1.
 
 What is signed off
 ------------------
@@ -69,6 +72,14 @@ What is not
      - 58.6% (tile-pass-6, cells over core, 59.0% with the tap cells)
      - 5,800 hold buffers, mostly on scan inputs, at a hold margin of 15 ps. tile-pass-7 filled 57.93% at 8 ps but was rejected for its skew.
 
-Both stand in the project's pending list. They need one more hardening of the tile with a tree balanced on routed or global-route parasitics.
+Both stood in the project's pending list at the release. The skew has since been closed (After release 1.0, below); the utilization is still open.
 
-Not run for this release: ``make signoff`` from a clean checkout at one commit. The levels were built by ``make`` from committed files in build folders whose stages are keyed on their inputs' content, at eight threads, and tile-pass-6 was rebuilt once from its committed files with the same result. A serial ``make signoff`` takes about four and a half hours on this machine (tile 115 minutes, top 60, and their sign-off runs 35 each), which did not fit in the session that built top-pass-19.
+Built once from a clean checkout
+--------------------------------
+
+``make signoff NUM_CORES=8`` ran once in a fresh clone of commit 95e3514, whose RTL, constraints and flow files are those of 9b6efaa (the commits between them changed records only), with an empty build folder (release-build-1, runs/tenth-pass.rst). It took four hours (14:25 to 18:26) on eight cores while other runs used the rest of the machine. It rebuilt both levels from synthesis to GDS with no step by hand and ran the sign-off command on each: the tile ended in SIGNOFF PASS (28 checks) and the top in SIGNOFF PASS (30 checks). The own checks then gave the figures of the table above: flat timing passed, the block's insertion (553.9 ps) and skew (87.2 ps) passed, each tile's skew (82.1 ps) failed as listed, and the four-state simulation and scan shift passed. The command ended with status 1, from that listed miss. The rebuilt placement, clock tree, routed and final databases, final netlists and DEF files of both levels are byte for byte those of tile-pass-6 and top-pass-19; the synthesized netlists differ only in the source paths that Yosys writes into them, and the GDS files differ in bytes and were not compared further.
+
+After release 1.0
+-----------------
+
+The skew inside a tile was closed after this release by a clock ECO on the routed tile (3486e27, runs/tenth-pass.rst): tile-pass-8 with top-pass-20 (8713152), both signed off (signoff-tile-10, signoff-top-10), with the release bars too (tile-release-2, top-release-2), and with every own check passing but the tile's utilization (58.6%, still in the pending list). The README gives their figures. That state has not been built from a clean checkout.

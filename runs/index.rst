@@ -1087,3 +1087,133 @@ Records
      - 
      - 0 markers
      - SIGNOFF PASS, 30 checks passed
+   * - tile-pass-8
+     - 3486e27 (tile-pass-6's route and the new ECO stage)
+     - tile
+     - GDS and views
+     - +25.2 (flow extraction)
+     - 
+     - +7.0 at FF (flow extraction)
+     - 0
+     - router 0
+     - clock ECO on the routed tile: 8 clock gates to RVT, skew 82.1 to 68.9 ps at SS on its extraction; cells as tile-pass-6
+   * - signoff-tile-10
+     - 3486e27 layout (tile-pass-8)
+     - tile
+     - sign-off, whole; slack renewed with --only slack --record
+     - +35.8
+     - 
+     - +7.0
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks passed
+   * - top-pass-20
+     - 3486e27, final stage 8713152
+     - top
+     - GDS
+     - +26.1 (flow extraction)
+     - 
+     - +13.9 at SS (flow extraction)
+     - 0
+     - router 1 (strip), then strips taken out
+     - top rebuilt on tile-pass-8's views; 51 setup and 174 hold flavour swaps
+   * - signoff-top-9
+     - 3486e27 layout (top-pass-20)
+     - top
+     - sign-off, whole
+     - +80.1
+     - 
+     - +3.9
+     - 
+     - routing 1
+     - SIGNOFF FAIL: one M6 wire 61 nm from a routing strip beside tile 4; figures not kept
+   * - signoff-top-10
+     - 8713152 layout (top-pass-20)
+     - top
+     - sign-off, whole, recorded
+     - +80.1
+     - 
+     - +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 29 checks passed; IR 1.25% and 1.22%, power 224.6 mW
+   * - clock-check-13, flat-timing-9
+     - 8713152 checks on top-pass-20 with tile-pass-8
+     - both
+     - own clock and flat timing checks
+     - +35.8 (flat, SS)
+     - 
+     - +3.9 (flat, FF)
+     - 
+     - 
+     - every check passed: insertion 552.4 ps, block skew 87.3 ps, 68.9 ps inside each tile, 493.6 ps through the divider
+   * - scan-shift-10, gate-workload-tile-8, gate-workload-top-11
+     - top-pass-20 and tile-pass-8 netlists
+     - both
+     - scan shift, workload on routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all chains intact; tile latency 70, block latency 81, 8.00 jobs per 16 cycles
+   * - handoff-6, check-top-17
+     - 8713152 scripts on tile-pass-8 and top-pass-20
+     - both
+     - hand-off views read back; floorplan checks on the placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every read-back check passed; every floorplan check passed (utilization 52.5%, SLVT 5.9%)
+   * - tile-pass-9
+     - 3486e27 with a hold margin of 8 ps and a second hold repair at global route (not committed)
+     - tile
+     - global route; detailed route ended by the kernel for want of memory, twice
+     - +6.4 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - not finished; design area 8,524 um2 with the tap cells (57.9%) at global route
+   * - release-build-1
+     - 95e3514 (release 1.0's files), clean checkout
+     - both
+     - make signoff
+     - +6.5 (top sign-off)
+     - 
+     - +5.2 (top sign-off)
+     - 0
+     - 0 markers
+     - tile and top SIGNOFF PASS; own checks as release 1.0 (tile skew 82.1 ps failed); databases byte for byte tile-pass-6 and top-pass-19
+   * - ci-8713152
+     - 8713152, clean clone
+     - both
+     - ``bash .ci/run`` with only PATH set and HOME empty
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, about 10 minutes
+   * - tile-release-2
+     - 8713152, tile-pass-8
+     - tile
+     - sign-off with --release
+     - +35.8
+     - 
+     - +7.0
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks passed
+   * - top-release-2
+     - 8713152, top-pass-20
+     - top
+     - sign-off with --release
+     - +80.1
+     - 
+     - +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 30 checks passed

@@ -5,7 +5,7 @@ tile,core_area_um2,14713
 tile,die_area_um2,15242.5
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.011186
+tile,hold_slack_ns,0.006977
 tile,period_ns,0.909
 tile,power_mw,19.4826
 tile,setup_slack_ns,0.035839
@@ -15,15 +15,15 @@ tile,timed_endpoints,34578
 tile,wire_length_um,353237
 top,bench_block_latency_cycles,81
 top,bench_jobs_per_16_cycles,8
-top,cell_area_um2,2620.61
+top,cell_area_um2,2594.42
 top,core_area_um2,142898
 top,die_area_um2,144346
 top,excepted_endpoints,21
 top,exceptions,7
-top,hold_slack_ns,0.0052
+top,hold_slack_ns,0.003908
 top,period_ns,0.909
-top,power_mw,224.643
-top,setup_slack_ns,0.006537
+top,power_mw,224.615
+top,setup_slack_ns,0.080103
 top,synth_cells,11874
 top,timed_endpoints,18932
-top,wire_length_um,269162
+top,wire_length_um,268101

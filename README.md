@@ -2,33 +2,33 @@
 
 Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core. Traversal sends it one 176-bit job for each ray and base triangle. The block marches the ray through the triangle's height shell in 16 samples, picks the first sign change against the displaced surface, refines the crossing with two secant steps and returns a 64-bit result. Eight identical tiles (`sado_tile`) do the arithmetic, and the top (`sado_top`) holds 256 lattices in eight 256x64 banks, a 64-entry job queue in three 64x64 register files, the dispatcher, the lattice rotation and an AXI4-Lite register file on a divided clock. Both levels are hardened on ASAP7 for 909 ps (1.1 GHz) at the slow corner.
 
-![top-pass-19, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
+![top-pass-20, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
-Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-6, signoff-tile-9, release run tile-release-1) and the top (top-pass-19, built from 9b6efaa, signoff-top-8, release run top-release-1), with setup +6.5 ps and hold +5.2 ps at the top, and DRC, LVS, IR drop (1.25%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass for flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (553.9 ps) and skew (87.2 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. They miss the skew inside each tile (82.1 ps against 80 ps), and the tile's final cells fill 58.6% of its core against 58%. Both misses stand in `signoff/pending`, so the design is not yet at every target of the specification. The release note is doc/release.rst, and the details are in runs/ninth-pass.rst.
+Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-8, signoff-tile-10, release run tile-release-2) and the top (top-pass-20, built from 8713152, signoff-top-10, release run top-release-2), with setup +80.1 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.25%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass for flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (552.4 ps) and skew (87.3 ps), the skew inside each tile (68.9 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. The one miss is the tile's utilization: its final cells fill 58.6% of its core against 58%, listed in `signoff/pending`, so the design is not yet at every target of the specification. Release 1.0 (9b6efaa, with the tile's skew still at 82.1 ps) was built once from a clean checkout with `make signoff`; the release note is doc/release.rst, and the details of this state are in runs/tenth-pass.rst.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-6: +35.8 ps (sign-off); top-pass-19: +6.5 ps, met at every corner and mode (sign-off); flat across the hierarchy at SS: +6.5 ps in both modes (own check) | signoff-tile-9, e68d48d (tile files of d5477a5); signoff-top-8 on top-pass-19, 9b6efaa; flat-timing-8 on top-pass-19 |
-| hold at FF | no violation | tile-pass-6: +11.2 ps at FF, +33.1 ps at SS (sign-off, both modes); top-pass-19: +5.2 ps at FF, +29.0 ps at SS (sign-off, both modes); flat: +5.2 ps at FF, +33.1 ps at SS in both modes (own check) | signoff-tile-9; signoff-top-8 on top-pass-19, 9b6efaa; flat-timing-8 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-8: +35.8 ps (sign-off); top-pass-20: +80.1 ps, met at every corner and mode (sign-off); flat across the hierarchy at SS: +35.8 ps in both modes, on a path inside the tiles (own check) | signoff-tile-10, 3486e27; signoff-top-10 on top-pass-20, 8713152; flat-timing-9 on top-pass-20 |
+| hold at FF | no violation | tile-pass-8: +7.0 ps at FF, +19.0 ps at SS (sign-off, both modes); top-pass-20: +3.9 ps at FF, +20.0 ps at SS (sign-off, both modes); flat: +3.9 ps at FF, +19.0 ps at SS in both modes (own check) | signoff-tile-10; signoff-top-10 on top-pass-20, 8713152; flat-timing-9 |
 | AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; its hold and setup are in the top's sign-off run | 93580f2 |
-| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | flat at SS with tile-pass-6 (own check): top-pass-19 553.9 ps at most (a tile's lattice row), met, 492.4 ps through the divider, met; top-pass-18 614.5 ps | clock-check-12 on top-pass-19, 9b6efaa; clock-check-10 on top-pass-17 |
-| clock skew | 100 ps, 80 ps inside a tile | flat at SS (own check): top-pass-19 87.2 ps across the block (466.7 to 553.9 ps), met, and 82.1 ps inside each tile, missed (tile-pass-6's tree; 76.6 ps by the tile's sign-off); port registers within 24.8 ps of the mean arrival (sign-off, limit 45.5 ps); clock slew at TT 36.2 ps at most (limit 60 ps) | clock-check-12 and signoff-top-8 on top-pass-19, 9b6efaa; signoff-tile-9 |
-| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals; 70 on every job of tile-pass-6's routed netlist | signoff-tile-9; gate-workload-tile-7 on tile-pass-6 (rebuilt), e68d48d |
-| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-19's routed netlist with tile-pass-6's inside | signoff-top-8; gate-workload-top-10 on top-pass-19, 9b6efaa |
-| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-19's routed netlists (1,033 results checked in 3,271 cycles) | signoff-top-8; gate-workload-top-10 on top-pass-19 |
+| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | flat at SS (own check): top-pass-20 552.4 ps at most (a tile's lattice row), met, 493.6 ps through the divider, met | clock-check-13 on top-pass-20, 8713152 |
+| clock skew | 100 ps, 80 ps inside a tile | flat at SS (own check): top-pass-20 87.3 ps across the block (465.2 to 552.4 ps), met, and 68.9 ps inside each tile, met (tile-pass-8's clock ECO; 82.1 ps before it); port registers within 20.9 ps of the mean arrival (sign-off, limit 45.5 ps); clock slew at TT 37.3 ps at most (limit 60 ps) | clock-check-13 and signoff-top-10 on top-pass-20, 8713152; signoff-tile-10 |
+| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals; 70 on every job of tile-pass-8's routed netlist | signoff-tile-10; gate-workload-tile-8 on tile-pass-8, 8713152 |
+| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-20's routed netlist with tile-pass-8's inside | signoff-top-10; gate-workload-top-11 on top-pass-20, 8713152 |
+| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-20's routed netlists (1,033 results checked in 3,271 cycles) | signoff-top-10; gate-workload-top-11 on top-pass-20 |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 47,618 cells, buffers and ties aside; 51,495 synthesized (sign-off) | signoff-tile-8 |
-| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,956 cells at placement; 11,874 synthesized, 11,163 of them logic (sign-off size check) | check-top on top-pass-19, 9b6efaa; signoff-top-8 |
-| utilization | 58% tile, 54% top | tile 56.5% at placement (tile-pass-6), and its final cells (8,622.6 um2) fill 58.6% of the core (59.0% with the tap cells), over 58% (listed in `signoff/pending`; tile-pass-7 filled 57.93% and was rejected for its clock skew); top 52.5% by the specification's definition at placement | check-tile on tile-pass-6; signoff-tile-9; check-top on top-pass-19, 9b6efaa |
-| outline | 2:1, die area at most 15,250 um2 tile and 144,400 um2 top | tile 116.64 x 130.68 um (15,242.5 um2); top 537.3 x 268.65 um (144,346 um2 in sign-off's goal check), routed | signoff-tile-9; signoff-top-8 on top-pass-19, 9b6efaa |
-| SLVT share | at most 35% a level | tile 8.3% of 59,903 cells at placement; top 5.9% of 13,956 cells at placement (the routed-database ECO then changed 94 cells to a faster flavour, not counted again) | check-tile on tile-pass-6; check-top on top-pass-19, 9b6efaa |
-| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-6: all 39 stages within 60% to 100%, secant span at 93.3% | check-stage-timing on tile-pass-6, ninth pass |
-| register fanout | at most 24 loads a register in the routed tile | tile-pass-6: largest 24, 0 of 8,396 over 24 | check-register-fanout on tile-pass-6 (rebuilt), eighth pass |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.155% (sign-off); top-pass-19: VDD 1.25% (at clock_leaf_queue_2), VSS 1.22% (sign-off) | signoff-tile-9; signoff-top-8 on top-pass-19, 9b6efaa |
-| DRC, LVS | clean | tile-pass-6: DRC and LVS PASS; top-pass-19: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-9; signoff-top-8 on top-pass-19, 9b6efaa |
-| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-6: PASS; top-pass-19: PASS, worst slew 269.6 ps at SS against 320 ps | signoff-tile-9; signoff-top-8 on top-pass-19, 9b6efaa |
-| scan | full scan, clock gating | tile-pass-6: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-19 with tile-pass-6's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | scan-shift-9 on top-pass-19, 9b6efaa |
+| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 13,956 cells at placement; 11,874 synthesized, 11,163 of them logic (sign-off size check) | check-top-17 on top-pass-20, 8713152; signoff-top-10 |
+| utilization | 58% tile, 54% top | tile 56.5% at placement (tile-pass-6's placement, which tile-pass-8 keeps), and its final cells (8,622.6 um2) fill 58.6% of the core (59.0% with the tap cells), over 58% (listed in `signoff/pending`; tile-pass-7 filled 57.93% and was rejected for its clock skew, and tile-pass-9 reached 8,524 um2 with the tap cells, 57.9% of the core, at global route, before the kernel ended its detailed route for want of memory); top 52.5% by the specification's definition at placement | check-tile on tile-pass-6; signoff-tile-10; check-top-17 on top-pass-20, 8713152 |
+| outline | 2:1, die area at most 15,250 um2 tile and 144,400 um2 top | tile 116.64 x 130.68 um (15,242.5 um2); top 537.3 x 268.65 um (144,346 um2 in sign-off's goal check), routed | signoff-tile-10; signoff-top-10 on top-pass-20, 8713152 |
+| SLVT share | at most 35% a level | tile 8.3% of 59,903 cells at placement; top 5.9% of 13,956 cells at placement (the routed-database ECO then changed 51 cells to a faster flavour, not counted again) | check-tile on tile-pass-6; check-top-17 on top-pass-20, 8713152 |
+| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-8: all 39 stages within 60% to 100%, secant span at 93.3% | check-stage-timing on tile-pass-8, tenth pass |
+| register fanout | at most 24 loads a register in the routed tile | tile-pass-8: largest 24, 0 of 8,396 over 24 | check-register-fanout on tile-pass-8, tenth pass |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.155% (sign-off); top-pass-20: VDD 1.25% (at clock_leaf_queue_2), VSS 1.22% (sign-off) | signoff-tile-10; signoff-top-10 on top-pass-20, 8713152 |
+| DRC, LVS | clean | tile-pass-8: DRC and LVS PASS; top-pass-20: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-10; signoff-top-10 on top-pass-20, 8713152 |
+| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-8: PASS; top-pass-20: PASS, worst slew 271.0 ps at SS against 320 ps | signoff-tile-10; signoff-top-10 on top-pass-20, 8713152 |
+| scan | full scan, clock gating | tile-pass-8: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-20 with tile-pass-8's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | scan-shift-10 on top-pass-20, 8713152 |
 | mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-8; formal-1; function-3, d5477a5 |
 
 ## Using the repository
@@ -62,16 +62,17 @@ RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reas
 
 Closed so far:
 
-- Both levels are signed off on the current RTL: signoff-tile-9 (tile-pass-6) and signoff-top-8 (top-pass-19, 9b6efaa), each SIGNOFF PASS. The release runs (`signoff run --release`, tile-release-1 and top-release-1) passed as well.
-- The block's clock insertion and skew now meet the specification (runs/ninth-pass.rst). The top's tree counts the tile's insertion at its share of the top's estimate (the top's branches grow 1.2 times from the tree stage's estimate to routed), each SRAM clock pin and each clock gate hangs on a BUFx12f leaf of a cluster of its own, fed from the end of the hub's branch, and every cluster is balanced to the common target. Insertion went from 614.5 ps to 553.9 ps and block skew from 141.1 ps to 87.2 ps.
+- Both levels are signed off on the current RTL: signoff-tile-10 (tile-pass-8) and signoff-top-10 (top-pass-20, 8713152), each SIGNOFF PASS. The release runs (`signoff run --release`, tile-release-2 and top-release-2) passed as well.
+- The skew inside each tile now meets the specification (runs/tenth-pass.rst): a stage on the routed tile measures every register's clock arrival on the routed extraction and slows the clock gates whose registers come early, by slower flavours that keep the layout. Eight gates went to RVT, and the skew went from 82.1 ps to 68.9 ps, flat in the top at SS.
+- The block's clock insertion (552.4 ps) and skew (87.3 ps) meet the specification, as since the ninth pass.
 - Flat timing across the hierarchy passes at SS and FF in both modes; all 8 top scan chains and the tile's 4 shift intact on the routed netlists; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
-- `bash .ci/run` on a clean clone of 9b6efaa, with only PATH in its environment and HOME empty, passed every step and exited with status 0 in about 13 minutes.
+- Release 1.0 (9b6efaa) was rebuilt once by `make signoff` from a clean checkout (release-build-1): both levels SIGNOFF PASS, the rebuilt placement, clock tree, routed and final databases and the final netlists byte for byte those of the release, and the own checks as recorded for it (the tile's skew of 82.1 ps was still a miss then).
+- `bash .ci/run` on a clean clone of 8713152, with only PATH in its environment and HOME empty, passed every step and exited with status 0 in about 10 minutes (ci-8713152).
 
-Open (the first two with their figures in `signoff/pending`):
+Open (the first with its figure in `signoff/pending`):
 
-- Skew inside each tile, flat at SS: 82.1 ps against 80 ps, from tile-pass-6's own tree. A balance of the tile's gated trees on placement estimates (tile-pass-7) made it 130.0 ps once routed, because the lattice rows' gated trees are far slower routed than estimated, so that tile was rejected. The tile needs a tree balanced on routed or global-route parasitics.
-- The tile's final cells fill 58.6% of its core (59.0% with the tap cells), over 58%. A hold margin of 8 ps in place of 15 ps brought tile-pass-7 to 57.93%.
+- The tile's final cells fill 58.6% of its core (59.0% with the tap cells), over 58%. A hold margin of 8 ps in place of 15 ps, with a second hold repair at global route, brought tile-pass-7 to 57.93%, and tile-pass-9 (the same settings on tile-pass-6's tree) to 57.9% with the tap cells at global route; its detailed route was ended twice by the kernel for want of memory while other runs shared the machine, so it has no routed result.
 - The ECO on the routed database swaps cell flavours only; the repair that inserts cells stays off, since a new detailed-route session takes up every wired net again.
-- `make signoff` from a clean checkout at one commit has not been run for the release (about four and a half hours serially); see doc/release.rst.
+- tile-pass-8 with top-pass-20 has not been built from a clean checkout; only release 1.0 has.
 
-`make handoff` on the final databases (tile-pass-6, top-pass-19) wrote every view and read each back (handoff-5, 19 read-back checks passed).
+`make handoff` on the final databases (tile-pass-8, top-pass-20) wrote every view and read each back (handoff-6, 19 read-back checks passed).
