@@ -144,6 +144,7 @@ tile-pass-9 took tile-pass-7's hold settings without its tree balance, in a sepa
 
 * Tree stage: 2,719 hold buffers (tile-pass-6: 4,959; tile-pass-7: 2,647).
 * Global route: the flow's repair inserted 547 hold buffers and left hold within its margin, so the second repair did not run; worst setup +6.37 ps on the global-route estimate. Design area 8,524 um2 with the tap cells, 57.9% of the core (tile-pass-6 routed: 8,678 um2, 59.0%).
+* Layout picture of its global-route database (cells only; written by scripts/write_def.tcl and scripts/layout_picture.py, as ``make pictures`` does): runs/pictures/tile_pass9_grt.png.
 * Detailed route: the kernel's out-of-memory killer ended it twice, after 27 minutes and after 85 minutes (20,090 violations after the first iteration, on its second when it ended), while the release build, the top's sign-off runs and the flat checks shared the machine. The run had been given the highest out-of-memory score so that the other runs would survive. It has no routed result, and its settings are not in the committed flow.
 
 Release build from a clean checkout (release-build-1)
@@ -153,6 +154,7 @@ Release build from a clean checkout (release-build-1)
 
 * The tile rebuilt from synthesis to its views; its sign-off run ended in SIGNOFF PASS (28 checks, the record within 2% of runs/signoff.csv). The top rebuilt from synthesis to GDS; SIGNOFF PASS (30 checks).
 * The own checks gave the release's figures: flat timing passed (SS setup +6.5 ps, hold +33.1 ps), the block's insertion 553.9 ps and skew 87.2 ps passed, each tile's skew 82.1 ps failed (the listed miss of release 1.0), the four-state simulation and scan shift passed. ``make signoff`` ended with status 1, from that check.
+* Layout picture of the rebuilt top (the same layout as top-pass-19's, written as ``make pictures`` does from the clean build's 6_final.odb): runs/pictures/release1_top_route.png. runs/pictures/top_route.png now shows top-pass-20.
 * Compared with the build folders of tile-pass-6 (build12) and top-pass-19 (build17): 3_place.odb, 4_cts.odb, 5_route.odb and 6_final.odb of both levels, 6_final.v and 6_final.def of both levels, are byte for byte the same. The synthesized netlist differs only in the source paths in its attributes; the GDS files differ in bytes and were not compared further.
 
 Release runs and continuous integration
