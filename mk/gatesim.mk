@@ -10,10 +10,6 @@ GATE_TOP_TESTS ?= workload
 GATE_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--x-assign unique --x-initial unique -j $(NUM_CORES) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 GATE_MODELS = $(GATE_DIR)/cells.v $(GATE_DIR)/clock_gates.v
-# Every clock gate master that the netlists instantiate: the tree stages choose the size and the tile's clock ECO
-# the flavour, so a fixed list missed the RVT gates of tile-pass-8 (Verilator stopped on MODMISSING)
-GATE_CLOCK_GATES = $(sort $(shell cat $(GATE_TILE_NETLIST) $(GATE_TOP_NETLIST) 2>/dev/null | \
-	grep -ohE '\bICGx[0-9a-zA-Z]+_ASAP7_75t_(R|L|SL)\b'))
 GATE_MACROS = $(PROJECT_ROOT)/tb/models/fakeram_256x64.sv $(PROJECT_ROOT)/tb/models/fakeregfile_64x64.sv
 
 # Run one bench binary from the repository's root, from a random start state
@@ -44,9 +40,13 @@ gate-models:
 	     case $$lib in *_SEQ_*) echo "read_liberty -ignore_miss_func $$lib";; *) echo "read_liberty $$lib";; esac; \
 	   done; echo "write_verilog -noattr $(GATE_DIR)/cells.v"; } > $(GATE_DIR)/cells.ys
 	@yosys -q -l $(GATE_DIR)/cells.log -s $(GATE_DIR)/cells.ys > /dev/null || { tail -n 5 $(GATE_DIR)/cells.log; exit 1; }
-	@# Copy the clock gate's model for each clock gate master of the netlists
-	@test -n "$(GATE_CLOCK_GATES)" || { echo "gate-workload: FAIL no clock gate found in the netlists"; exit 1; }
-	@for gate in $(GATE_CLOCK_GATES); do \
+	@# Copy the clock gate's model for each clock gate master that the netlists instantiate: the tree stages choose
+	@# the size and the tile's clock ECO the flavour, so a fixed list missed the RVT gates of tile-pass-8
+	@# (Verilator stopped on MODMISSING). The netlists are read once; a missing one is reported by its bench's target.
+	@gates=$$({ cat $(GATE_TILE_NETLIST) $(GATE_TOP_NETLIST) 2>/dev/null | \
+	   grep -oE '\bICGx[0-9a-zA-Z]+_ASAP7_75t_(R|L|SL)\b' | sort -u; } || true); \
+	 test -n "$$gates" || { echo "gate-workload: FAIL no clock gate found in the netlists"; exit 1; }; \
+	 for gate in $$gates; do \
 	   sed "s/\bICGx1_ASAP7_75t_R\b/$$gate/" $(PROJECT_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v; \
 	 done > $(GATE_DIR)/clock_gates.v
 
