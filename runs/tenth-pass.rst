@@ -178,3 +178,12 @@ These were found on reading this pass's flow changes (3486e27, 8713152) and the 
 * The tile's hand-off SPEF files carry the date of their writing, and they are inputs of the top's synthesis key, so rewriting the tile's views reruns the whole top even when nothing else changed.
 * The top's flat hold at FF is +3.9 ps, on the top's write data into a job queue register file, which the flow's fast sessions on the routed database read at -15.15 ps (the pessimistic reading noted in the ninth pass). The margin is small.
 * The top's detailed route still ends at its 20th iteration (``DETAILED_ROUTE_END_ITERATION``), with a violation against a routing strip now possible; the strips leave the database before sign-off, so such a violation is judged against the tile's abstract, which stands 0.2 um further off, and a violation against the abstract itself would still fail the routing check.
+
+Review of the changes after 3486e27
+-----------------------------------
+
+Files read: flow/top/final.tcl and mk/gatesim.mk (the diff from 3486e27; the documents and records in it were not read again).
+
+* mk/gatesim.mk read both routed netlists twice for their clock gate masters, through a make variable that ran ``cat`` at each use. Mended in 055847b: the recipe reads them once. The models it writes are byte for byte the same, the tile's gate-level tests passed again (70 cycles), and two missing netlists still fail. The top's gate-level test was not repeated: that rerun was stopped at 20 minutes while the top bench was being compiled.
+* flow/top/final.tcl writes again what flow/top/route.tcl's ``edge_strips`` knows: the masters that get strips, the 0.2 um width and the count (64 and 44). Both should take them from one place; not mended, because route.tcl is an input of the top's global-route stage, and any edit of it rebuilds the signed-off top from that stage.
+* Taking the strips out after routing mends the symptom at the last stage; the router still ends at its 20th iteration with any violation against a strip left in place (listed above).
