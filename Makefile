@@ -104,12 +104,35 @@ TILE_CLOCK_SWAPS = $(BUILD_ROOT)/tile/objects/5_4_clock_eco_swaps.txt
 tile_clock_eco = $(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_$(3)_$(2)_$(1) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_TASK=$(3) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/tile_$(2).sdc ECO_SWAPS=$(TILE_CLOCK_SWAPS)
 
+# The fast sessions then slow down the hold paths within TILE_ECO_HOLD_MARGIN (ps) at FF by slower flavours of their
+# cells (flow/common/eco.tcl, as at the top, with no cell inserted), since slowing a clock gate makes the paths into
+# its registers shorter: on tile-pass-8 the clock swaps took hold at FF from +11.2 to +7.0 ps with the tree's hold
+# margin at 15 ps, and with the tree's margin at 8 ps they would leave about nothing. The margin is the tree's, and
+# covers the top's flat timing, which reads hold inside a tile a few ps worse than the tile's own extraction.
+# Most of those paths are a scan input wired straight to another register's output, so the launching register may
+# change flavour too (ECO_HOLD_REGISTERS), in the functional session only: in shift mode the registers' data inputs
+# are held off by case analysis, so their setup is not seen there. A cell changes only while every path through it keeps
+# TILE_ECO_HOLD_SETUP_GUARD ps of setup at FF: a register from LVT to RVT adds a few ps of clock to output and of
+# setup time, and the tile's cells are about twice as fast at FF as at SS, so 200 ps there leaves about 100 ps at SS.
+# On tile-pass-8's routed database a trial of the fast functional session at a 10 ps margin changed 26 registers and
+# took hold at FF from +6.98 to +10.12 ps; with the top's guard of 600 ps it changed 4 and left hold as it was.
+TILE_ECO_HOLD_MARGIN ?= 8
+TILE_ECO_HOLD_SETUP_GUARD ?= 200
+tile_hold_eco = rm -f $(BUILD_ROOT)/tile/objects/5_4_eco_$(2)_$(1)_swaps.txt && \
+	$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=0 \
+	ECO_HOLD_REGISTERS=$(if $(filter func,$(2)),1,0) ECO_HOLD_SETUP_GUARD=$(TILE_ECO_HOLD_SETUP_GUARD) \
+	ECO_HOLD_MARGIN_FAST=$(TILE_ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_SLOW=$(TILE_ECO_HOLD_MARGIN) \
+	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/tile_$(2).sdc && \
+	$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_$(2)_$(1) \
+	ECO_SWAPS=$(BUILD_ROOT)/tile/objects/5_4_eco_$(2)_$(1)_swaps.txt
+
 tile-eco: tile-route
-	$(call stage,tile,eco,route,flow/tile/clock_eco.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/tile_func.sdc constraints/tile_shift.sdc,\
+	$(call stage,tile,eco,route,flow/tile/clock_eco.tcl flow/common/eco.tcl flow/common/eco_session.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/tile_func.sdc constraints/tile_shift.sdc,\
 		$(call keep_flow_db,route,$(TILE_ROUTE)) && mkdir -p $(BUILD_ROOT)/tile/objects && rm -f $(TILE_CLOCK_SWAPS) && \
 		$(call tile_clock_eco,slow,func,choose) && \
 		$(call orfs,tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_swap \
 			ECO_SWAPS=$(TILE_CLOCK_SWAPS) && \
+		$(call tile_hold_eco,fast,func) && $(call tile_hold_eco,fast,shift) && \
 		$(call tile_clock_eco,slow,func,check) && $(call tile_clock_eco,slow,shift,check) && \
 		$(call tile_clock_eco,fast,func,check) && $(call tile_clock_eco,fast,shift,check))
 
@@ -215,7 +238,8 @@ ECO_REPAIR ?= 0
 # The slow functional session speeds up setup paths to this slack at SS (ps): on top-pass-15 the flow's extraction
 # read +16.93 ps where sign-off read -4.3 ps (signoff-top-4)
 ECO_SETUP_MARGIN ?= 25
-top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=$(ECO_REPAIR) \
+top_eco = $(call orfs,top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1) ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_HOLD_REGISTERS=0 \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_CONSTRAINTS=$(PROJECT_ROOT)/constraints/top_$(2).sdc
 # The fast sessions slow down hold paths to their hold margin by slower flavours of cells through which every path
@@ -229,7 +253,7 @@ top_eco_swap = rm -f $(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt && $(
 	ECO_SWAPS=$(BUILD_ROOT)/top/objects/5_4_eco_$(2)_$(1)_swaps.txt
 TOP_ROUTE = $(BUILD_ROOT)/top/5_route
 top-eco: top-route
-	$(call stage,top,eco,route,flow/top/eco.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
+	$(call stage,top,eco,route,flow/common/eco.tcl flow/common/eco_session.tcl flow/common/eco_swap.tcl flow/common/mode_constraints.tcl constraints/top_func.sdc constraints/top_shift.sdc,\
 		$(call keep_flow_db,route,$(TOP_ROUTE)) && \
 		$(call top_eco_swap,slow,func) && $(call top_eco_swap,fast,func) && $(call top_eco_swap,fast,shift) && \
 		$(call top_eco,slow,shift))

@@ -44,7 +44,7 @@ foreach line $lines {
   }
 }
 if { [dict size $words] == 0 } {
-  utl::error FLW 9301 "$source_sdc sets no port budget from the mean clock arrival"
+  utl::error FLW 9311 "$source_sdc sets no port budget from the mean clock arrival"
 }
 
 # Write the constraints with the budgets' clock words spelled out
@@ -64,7 +64,7 @@ foreach line [lrange $lines 1 end] {
     set line [string map [list "{*}\$$name" $text] $line]
   }
   if { [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|^source } $line] } {
-    utl::error FLW 9302 "cannot write out the line: $line"
+    utl::error FLW 9312 "cannot write out the line: $line"
   }
   puts $output $line
 }

@@ -7,14 +7,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
-set swap_file [open $::env(ECO_SWAPS)]
+source [file join [file dirname [info script]] eco_session.tcl]
 set count 0
-foreach line [split [string trim [read $swap_file]] "\n"] {
-  if { $line eq "" } {
-    continue
-  }
-  # Split on white space, not as a Tcl list, which would take the backslashes out of escaped names
-  lassign [regexp -all -inline {\S+} $line] name master_name
+foreach swap [eco_read_swaps $::env(ECO_SWAPS)] {
+  lassign $swap name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if { $inst eq "NULL" || $master eq "NULL" } {
@@ -25,7 +21,6 @@ foreach line [split [string trim [read $swap_file]] "\n"] {
   }
   incr count
 }
-close $swap_file
 puts "eco_swap: $count cells swapped"
 if { $count > 0 } {
   write_db $::env(RESULTS_DIR)/5_route.odb

@@ -25,7 +25,7 @@ set constraints [read $sdc_file]
 close $sdc_file
 set removed [regsub -all -line {^set_driving_cell .*\[get_ports \{clk\}\]$} $constraints "" constraints]
 if { $removed != 1 } {
-  utl::error FLW 9121 "6_final.sdc has $removed drivers on the clock port, not one"
+  utl::error FLW 9123 "6_final.sdc has $removed drivers on the clock port, not one"
 }
 set view_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
 set sdc_file [open $view_sdc w]

@@ -19,9 +19,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-balance_levels -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # Keep slack from the tree on
-# Hold margin covers the top's flat timing, which reads hold inside a block a few ps worse. Setup margin
-# covers the wire estimate after global routing, which was 4 ps short of extraction on the divider's quotient nets.
-export HOLD_SLACK_MARGIN = 15
+# Hold margin covers the extracted parasitics and the top's flat timing. At 15 ps the tile took 5,800 hold buffers
+# (422 um2, mostly on scan inputs), which put its cells over 58% of the core. Sign-off then read hold 3.8 ps short
+# of that margin (signoff-tile-9), and flat timing no worse than +8.3 ps at any tile endpoint (flat-timing-6).
+# At 8 ps the tree stage's repair needed 224 um2 in place of 362 um2 on tile-pass-6's tree, and tile-pass-7 filled
+# 57.93% of the core. Setup margin covers the wire estimate after global routing, which was 4 ps short of
+# extraction on the divider's quotient nets.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 20
 
 # Read the constraints again once the tree is built, so that port budgets follow the tree

@@ -18,26 +18,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
+source [file join [file dirname [info script]] .. common eco_session.tcl]
+set block [eco_open_session]
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set task $::env(ECO_TASK)
-set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
-if { ![dict exists $library_lists $corner] } {
-  utl::error FLW 9801 "ECO_CORNER is $corner, not slow or fast"
+if { $task ni {choose check} } {
+  utl::error FLW 9802 "ECO_TASK is $task, not choose or check"
 }
-if { $mode ni {func shift} || $task ni {choose check} } {
-  utl::error FLW 9802 "ECO_MODE is $mode and ECO_TASK $task, not func or shift and choose or check"
-}
-define_corners $corner
-foreach library $::env([dict get $library_lists $corner]) {
-  read_liberty -corner $corner $library
-}
-read_db $::env(RESULTS_DIR)/5_route.odb
-set block [ord::get_db_block]
-source [file join [file dirname [info script]] .. common mode_constraints.tcl]
-read_mode_constraints $mode $::env(ECO_CONSTRAINTS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # Extract the routed nets and read them back, since extract_parasitics alone leaves the timer without them
 set session 5_4_clock_eco_${mode}_$corner
@@ -210,21 +198,15 @@ if { $task eq "choose" } {
   puts "clock_eco: [dict size $swaps] cells to swap written to $::env(ECO_SWAPS)"
 } else {
   # Check that the swaps are in the database, and that setup and hold hold in this corner and mode
-  set swap_file [open $::env(ECO_SWAPS)]
   set count 0
-  foreach line [split [string trim [read $swap_file]] "\n"] {
-    if { $line eq "" } {
-      continue
-    }
-    # Split on white space, not as a Tcl list, which would take the backslashes out of escaped names
-    lassign [regexp -all -inline {\S+} $line] name master_name
+  foreach swap [eco_read_swaps $::env(ECO_SWAPS)] {
+    lassign $swap name master_name
     set inst [$block findInst $name]
     if { $inst eq "NULL" || [[$inst getMaster] getName] ne $master_name } {
       utl::error FLW 9804 "The routed database does not have $name as $master_name"
     }
     incr count
   }
-  close $swap_file
   puts "clock_eco: $count swaps found in the routed database"
   foreach delay {max min} {
     if { [slack_ps $delay] < 0 } {

@@ -22,3 +22,16 @@ proc repair_design_helper { } {
     set_case_analysis 0 [get_ports $port_name]
   }
 }
+
+# Repair hold once more on its own after the flow's repair of setup and hold
+# At global route of tile-pass-7 the flow's repair stopped with the scan inputs of a lattice row 47.9 ps short of
+# hold (RSZ-0064), behind the 74 ps root wire of the row's clock gate at FF. A repair of hold alone on the same
+# routes met the 8 ps margin with 290 buffers.
+rename repair_timing_helper repair_timing_helper_flow
+proc repair_timing_helper { args } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+  repair_timing_helper_flow {*}$args
+  if { [sta::worst_slack_cmd min] < 1e-12 * $::env(HOLD_SLACK_MARGIN) } {
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+}

@@ -15,7 +15,7 @@ set constraints [read $sdc_file]
 close $sdc_file
 set removed [regsub -all -line {^set_driving_cell .*\[get_ports \{clk\}\]$} $constraints "" constraints]
 if { $removed != 1 } {
-  utl::error FLW 9501 "$constraints_file has $removed drivers on the clock port, not one"
+  utl::error FLW 9511 "$constraints_file has $removed drivers on the clock port, not one"
 }
 set view_sdc $views/tile_$corner.sdc
 set sdc_file [open $view_sdc w]

@@ -1,30 +1,13 @@
-# Top setup and hold repair on the routed database
+# Setup and hold repair on a routed database, one corner and mode a session (top and tile)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
-# Load one corner
+# Load one corner and mode
+source [file join [file dirname [info script]] eco_session.tcl]
+set eco_block [eco_open_session]
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
-set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
-if { ![dict exists $library_lists $corner] } {
-  utl::error FLW 9701 "ECO_CORNER is $corner, not slow or fast"
-}
-if { $mode ni {func shift} } {
-  utl::error FLW 9702 "ECO_MODE is $mode, not func or shift"
-}
-define_corners $corner
-foreach library $::env([dict get $library_lists $corner]) {
-  read_liberty -corner $corner $library
-}
-read_db $::env(RESULTS_DIR)/5_route.odb
-set eco_block [ord::get_db_block]
-
-# Read the mode's committed constraints
-source [file join [file dirname [info script]] .. common mode_constraints.tcl]
-read_mode_constraints $mode $::env(ECO_CONSTRAINTS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extract the routed nets and read them back
@@ -48,18 +31,22 @@ proc report_eco { mode corner stage } {
 report_eco $mode $corner "before repair"
 
 # Change the cells of the paths within a margin to another threshold voltage of the same cell
-# The flavours of a cell share their layout but for the implant, so the routed wires stand as they are. Registers,
-# clock gates and the clock tree keep their cells, and a cell changes only to an allowed master. Setup paths take the
-# next faster flavour (R to L to SL), hold paths the next slower one (SL to L to R), and a cell on a hold path changes
-# only while every path through it keeps ECO_HOLD_SETUP_GUARD ps of setup at this corner.
+# The flavours of a cell share their layout but for the implant, so the routed wires stand as they are. Clock gates
+# and the clock tree keep their cells, and so do registers unless ECO_HOLD_REGISTERS is 1: then the launching register
+# of a hold path may change too, for paths with no other cell, such as a scan input wired to the output of the
+# register before it. A cell changes only to an allowed master. Setup paths take the next faster flavour (R to L to
+# SL), hold paths the next slower one (SL to L to R), and a cell on a hold path changes only while every path through
+# it keeps ECO_HOLD_SETUP_GUARD ps of setup at this corner.
 proc other_flavour { name delay } {
   set steps [expr { $delay eq "max" ? {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} :
     {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} }]
   foreach {from to} $steps {
     if { [string match *$from $name] } {
       set other [string range $name 0 end-[string length $from]]$to
+      # The list of cells not to use keeps scan flops out of synthesis, which maps plain flops; a scan flop that the
+      # scan stage placed may take another flavour of itself
       foreach pattern $::env(DONT_USE_CELLS) {
-        if { [string match $pattern $other] } {
+        if { [string match $pattern $other] && !([string match SDF* $name] && $pattern eq "SDF*") } {
           return ""
         }
       }
@@ -95,8 +82,28 @@ proc swap_flavours { delay margin what } {
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
       set other [other_flavour $master $delay]
-      if { [regexp {^(SDF|DFF|ICG|TIE)} $master] || [[$inst getMaster] isBlock] || $other eq "" } {
+      if { [regexp {^(ICG|TIE)} $master] || [[$inst getMaster] isBlock] || $other eq "" } {
         continue
+      }
+      # A register changes only on a hold path, where ECO_HOLD_REGISTERS allows it, and only while the paths into
+      # it keep the setup guard too, since a slower flop also needs more setup time
+      if { [regexp {^(SDF|DFF)} $master] } {
+        if { $delay ne "min" || !$::env(ECO_HOLD_REGISTERS) } {
+          continue
+        }
+        set guarded 1
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+          if { [get_property $input is_clock] } {
+            continue
+          }
+          set slack [get_property $input slack_max]
+          if { $slack ne "INF" && $slack * 1.0 < $::env(ECO_HOLD_SETUP_GUARD) } {
+            set guarded 0
+          }
+        }
+        if { !$guarded } {
+          continue
+        }
       }
       replace_cell $cell [get_lib_cells $other]
       dict set swaps [$inst getName] $other
