@@ -4,7 +4,7 @@ Sado-RTI integration notes
 
 Sado-RTI is delivered as one hardened block, ``sado_top``, which contains eight hardened tiles (``sado_tile``). You connect it to traversal on the west edge, to hit processing on the east edge and to the register bus on the south edge. These notes cover what the chip needs beyond the port lists in the Sado-RTI interface document.
 
-Unless a figure names another run, the figures below come from the routed databases of tile-pass-8 and top-pass-20 (built from the commit that the README names for them), from their sign-off runs signoff-tile-10 and signoff-top-10, and from handoff-6, the run of ``make handoff`` on those databases. Both levels end their sign-off runs in SIGNOFF PASS. The items under Open items apply to every view. tile-pass-8 is tile-pass-6's routed tile with the clock ECO of the tile's routed-database stage, which changed the flavour of eight clock gates and no wiring.
+Unless a figure names another run, the figures below come from the routed databases of tile-pass-10 and top-pass-21 (built from the commit that the README names for them), from their sign-off runs signoff-tile-11 and signoff-top-11, and from handoff-7, the run of ``make handoff`` on those databases. Both levels end their sign-off runs in SIGNOFF PASS. The items under Open items apply to every view. tile-pass-8 is tile-pass-6's routed tile with the clock ECO of the tile's routed-database stage, which changed the flavour of eight clock gates and no wiring.
 
 
 Hand-off views
@@ -43,7 +43,7 @@ The read-back checks are these:
 * The routed top's DEF is read onto the tile's delivered abstract, and the placed tiles are linked to the tile's slow timing view. The abstract's pins must equal those of each tile timing view, plain and late. The top's abstract has the routed top's pins and outline.
 * For each level, corner and mode, the netlist is linked to the cells and to the level's own timing view, whose pins must equal the netlist's ports. The parasitics must cover every net with a load, and the constraints are read and timed. The late views are linked in the same way. Any warning from these sessions fails the target.
 
-In handoff-6 every read-back check passed.
+In handoff-7 every read-back check passed.
 
 
 Pins
@@ -105,19 +105,19 @@ Clocks
      - TT
      - FF
    * - ``clk`` at the top's registers, mean
-     - 455.7 ps
-     - 375.5 ps
-     - 334.6 ps
+     - 481.4 ps
+     - 396.0 ps
+     - 352.1 ps
    * - ``aclk`` at the top's registers, mean
-     - 460.1 ps
-     - 357.6 ps
-     - 302.5 ps
+     - 463.0 ps
+     - 360.0 ps
+     - 304.5 ps
    * - ``clk`` at a tile's registers from the tile's pin, mean
-     - 221.9 ps
-     - 170.5 ps
-     - 143.9 ps
+     - 224.6 ps
+     - 172.2 ps
+     - 145.0 ps
 
-The top's means are from signoff-top-10 and the tile's from signoff-tile-10. The tile's timing views give the spread of its tree as a clock tree path on ``clk``, from 177.0 ps to 253.2 ps for a rising edge at SS and from 117.7 ps to 188.1 ps at FF (the early arrival for the first figure, the late one for the second). Timed flat with the tiles' own trees at SS (clock-check-13), the latest arrival at any flop or SRAM is 552.4 ps, the block's skew 87.3 ps and each tile's own spread 68.9 ps, all within the specification's limits.
+The top's means are from signoff-top-11 and the tile's from signoff-tile-11. The tile's timing views give the spread of its tree as a clock tree path on ``clk``, from 183.5 ps to 267.9 ps for a rising edge at SS and from 118.9 ps to 202.5 ps at FF (the early arrival for the first figure, the late one for the second). Timed flat with the tiles' own trees at SS (clock-check-14), the latest arrival at any flop or SRAM is 574.8 ps, the block's skew 91.0 ps and each tile's own spread 79.4 to 79.5 ps, all within the specification's limits (the last by 0.5 ps).
 
 The block divides ``clk`` by two to make ``aclk`` for the AXI4-Lite slave and forwards it on ``s_axi_aclk``, on the south edge at x = 44.7 um. Run the AXI side of the register bus on ``s_axi_aclk`` itself and not on a divider of your own, because the AXI ports are timed against that output. In the delivered constraints ``s_axi_aclk`` is a generated clock on the port, and the AXI port budgets of the specification count against it. The divider stops ``s_axi_aclk`` low during the core reset and restarts it when the core reset ends. Your AXI bridge must tolerate a clock that stops and restarts without glitches.
 
@@ -129,9 +129,9 @@ Timing across the tile's edge
 
 A timing view gives each registered output one clock-to-output table. The view writer fills it from the late arrival, and a tool that reads one view then takes the same table for hold. The early arrival is sooner, because the cells' early pin capacitances are smaller and because an output can be reached from several registers. Each level is therefore delivered with two views a corner. The plain view holds the early arrival and the ``_late`` view the late one, and every other table is the same in both. Read the late view for setup and the plain one for hold (``read_liberty -max`` and ``-min`` in OpenSTA). A tool that reads one view reads setup too early by the difference. In handoff-5 this is up to 18.3 ps at SS on the tile (``job_out_data[98]``) and 228.1 ps on the top (``job_ready``, 169.5 ps at TT).
 
-The top's sign-off reads the tile's plain views, so its hold on paths out of the tiles agrees with flat timing of both levels. Its setup on those paths reads up to 18.3 ps early. Flat timing of both levels reads the tile's netlist and parasitics instead of its views, and it meets setup at SS by 35.8 ps, on a path inside the tiles (flat-timing-9).
+The top's sign-off reads the tile's plain views, so its hold on paths out of the tiles agrees with flat timing of both levels. Its setup on those paths reads up to 18.3 ps early. Flat timing of both levels reads the tile's netlist and parasitics instead of its views, and it meets setup at SS by 19.7 ps, on a path inside the tiles (flat-timing-10).
 
-When you time the levels flat, a net that crosses a tile's edge has its inner part in the tile's parasitics and its outer part in the top's. OpenSTA attaches neither part to the joined net, so such a net is timed with its pin loads alone. Read the joined nets as well, which ``make boundary-parasitics`` writes from the two files into ``BUILD/checks/boundary.spef``. The project's flat check reads them. In flat-timing-9 its worst hold is +19.0 ps at SS, on a scan input inside a tile, and +3.9 ps at FF, on the top's write data into the job queue's low register file, the figure that signoff-top-10 reads as its worst hold.
+When you time the levels flat, a net that crosses a tile's edge has its inner part in the tile's parasitics and its outer part in the top's. OpenSTA attaches neither part to the joined net, so such a net is timed with its pin loads alone. Read the joined nets as well, which ``make boundary-parasitics`` writes from the two files into ``BUILD/checks/boundary.spef``. The project's flat check reads them. In flat-timing-10 its worst hold is +18.3 ps at SS, on a scan input inside a tile, and +3.9 ps at FF, on a scan input of the top's lattice store (``u_lattice_store.read_phase_q[13]``), the figure that signoff-top-11 reads as its worst hold.
 
 
 Constraints
@@ -169,7 +169,7 @@ The core port budgets count from the clock arrival of one register of the top, t
 
 The tile's constraints have the core clock with the same uncertainty and derates, hold ``scan_en`` as the top's do, and budget 364 ps each way on every port in the functional mode. Their reference register is a tile register, so within the top they serve only to time the tile on its own.
 
-In the shift mode every clock gate has its test enable held at 1, and OpenSTA then passes no rising edge through the gate, which leaves the gated registers untimed. The read-back of handoff-6 therefore timed only the top's ungated registers in the shift mode and found +19.6 ps of hold at SS. Sign-off times every register and finds +20.0 ps (signoff-top-10). To time shift in OpenSTA, hold the gates' ``SE`` pins at 0 in your session, as the project's flat check does. The gate then passes the clock by the same arc.
+In the shift mode every clock gate has its test enable held at 1, and OpenSTA then passes no rising edge through the gate, which leaves the gated registers untimed. The read-back of handoff-7 therefore timed only the top's ungated registers in the shift mode and found +22.3 ps of hold at SS. Sign-off times every register and finds +16.1 ps (signoff-top-11). To time shift in OpenSTA, hold the gates' ``SE`` pins at 0 in your session, as the project's flat check does. The gate then passes the clock by the same arc.
 
 
 Power
@@ -177,7 +177,7 @@ Power
 
 The top's supply pins ``VDD`` and ``VSS`` are its M9 straps, which run north to south, 1.6 um wide, with each rail every 5.4 um. Feed them from bumps about 50 um apart on each rail, with the ``VDD`` and ``VSS`` bumps interleaved and each bump landing on the M9 straps of its rail below it. The top's sign-off analysis used such feed points, three along each strap under each 16 um pad. Each tile's supply pins are its M6 straps, which run east to west, 0.288 um wide, on a 2.7 um pitch per rail, and the top joins them from its M7 straps.
 
-The static drop limit of 2% per rail is shared between the levels, since their drops add: 0.5% in the tile and 1.5% at the top. The tile drops 0.139% on ``VDD`` and 0.155% on ``VSS`` (signoff-tile-10). The top drops 1.25% on ``VDD``, at the clock buffer ``clock_leaf_queue_2``, and 1.22% on ``VSS``, in the hub at (18.9, 67.8) um (signoff-top-10). Both levels are within their shares. These figures rest on the SRAM models' typical currents and are estimates.
+The static drop limit of 2% per rail is shared between the levels, since their drops add: 0.5% in the tile and 1.5% at the top. The tile drops 0.138% on ``VDD`` and 0.168% on ``VSS`` (signoff-tile-11). The top drops 1.30% on ``VDD``, at the clock buffer ``clock_leaf_queue_5``, and 1.38% on ``VSS``, at the clock buffer ``clock_leaf_queue_4`` in the hub (signoff-top-11). Both levels are within their shares. These figures rest on the SRAM models' typical currents and are estimates.
 
 
 Reset sequencing
@@ -206,7 +206,7 @@ Test
 
 The top has eight scan chains on ``scan_in`` and ``scan_out``, and each tile has four of its own, of 2,099 flops each. Chain k, for k from 0 to 6, runs through the four chains of tile k, and tile 7's chains are added to chains 2, 3, 5 and 6. The top's own ``clk`` registers are stitched in front of ``scan_out`` on chains 0, 1 and 4, and chain 7 carries the 73 ``aclk`` registers alone. The chain order of every chain comes with the hand-off netlist (``scan_chains.tsv`` of the top's build).
 
-.. list-table:: Chain lengths (top-pass-20)
+.. list-table:: Chain lengths (top-pass-21)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -234,16 +234,14 @@ Reports
 
 Two reports come with the views. Both are written into ``BUILD/handoff`` and both fail their target when a result misses its limit.
 
-``make stage-timing-report`` writes ``stage_timing.rpt``. It lists every march, pick and secant stage of the tile with the start, end, arrival and slack of its worst path and the share of the 909 ps period that the path uses. A stage is found by the names of the registers that end it, with the stage lists of the project's stage timing check, and its worst path is the worst setup path from any register into one of them. The share is the period less the slack, so it includes setup time, uncertainty and clock skew, and each stage must use between 60% and 100%. Banks that hold a value for several cycles are judged against the upper bound only. The figures rest on the routed tile's netlist and its extracted parasitics, the slow corner's cells, the functional constraints and the built clock tree. They are not sign-off figures. In the project's stage timing check on tile-pass-8, all 39 stages are inside their bounds, and the slowest, the secant multiply stage, uses 96.1%.
+``make stage-timing-report`` writes ``stage_timing.rpt``. It lists every march, pick and secant stage of the tile with the start, end, arrival and slack of its worst path and the share of the 909 ps period that the path uses. A stage is found by the names of the registers that end it, with the stage lists of the project's stage timing check, and its worst path is the worst setup path from any register into one of them. The share is the period less the slack, so it includes setup time, uncertainty and clock skew, and each stage must use between 60% and 100%. Banks that hold a value for several cycles are judged against the upper bound only. The figures rest on the routed tile's netlist and its extracted parasitics, the slow corner's cells, the functional constraints and the built clock tree. They are not sign-off figures. In the project's stage timing check on tile-pass-10, all 39 stages are inside their bounds, and the slowest, the secant multiply stage, uses 97.8%.
 
-``make fanout-report`` writes ``register_fanout.rpt``. It lists every register output of the routed tile with its load count, counted through buffers and inverters. No output may drive more than 24 loads. The cloning step at placement copied every register with more than 23 loads and gave each copy a compact group of the loads. The report names each cloned register with its copies, the load count before cloning and the setup slack through each copy at placement and after routing, and it quotes the step's own record from the placement log. The equivalence of the cloned netlist comes from two checks of the tile's sign-off run, which compare the final netlist with the RTL (``rtl``) and with the synthesized netlist (``equiv``). The report takes them only when that run read the same database, by its checksum. On tile-pass-8 (tile-pass-6's placement) the cloning step copied 276 registers into 986 copies, and the project's fanout check finds at most 24 loads, with no output of the 8,396 over the limit. In signoff-tile-9 the ``equiv`` check proved every register and output equal. The ``rtl`` check proved 8,461 of 8,465 registers, and the last four compare points (carry bits of the interpolation sums) rest on 64 random runs of 20,000 cycles. Both compare with ``scan_en`` at 0 and leave the scan outputs out.
+``make fanout-report`` writes ``register_fanout.rpt``. It lists every register output of the routed tile with its load count, counted through buffers and inverters. No output may drive more than 24 loads. The cloning step at placement copied every register with more than 23 loads and gave each copy a compact group of the loads. The report names each cloned register with its copies, the load count before cloning and the setup slack through each copy at placement and after routing, and it quotes the step's own record from the placement log. The equivalence of the cloned netlist comes from two checks of the tile's sign-off run, which compare the final netlist with the RTL (``rtl``) and with the synthesized netlist (``equiv``). The report takes them only when that run read the same database, by its checksum. On tile-pass-10 (tile-pass-6's placement) the cloning step copied 276 registers into 986 copies, and the project's fanout check finds at most 24 loads, with no output of the 8,396 over the limit. In signoff-tile-11 the ``equiv`` check proved every register and output equal. The ``rtl`` check proved 8,461 of 8,465 registers, and the last four compare points (carry bits of the interpolation sums) rest on 64 random runs of 20,000 cycles. Both compare with ``scan_en`` at 0 and leave the scan outputs out.
 
 
 Open items
 ----------
 
-One item is open, and it stands in the project's pending list with its figure.
+No item of the specification is open, and the project's pending list is empty. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within the specification's 58% (signoff-tile-11). The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps).
 
-* The tile's final cells fill 58.6% of its core (59.0% with the tap cells), against the specification's 58% (signoff-tile-10; the clock ECO changed flavours only, so the cells are tile-pass-6's).
-
-The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off.
+The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off. The tile's routed-database stage swaps flavours only as well: clock gates and root buffers for its skew, and registers on hold paths.

@@ -383,7 +383,7 @@ Insertion is the late arrival at SS with the 5% OCV derate, from the clock pin t
      - 600 ps
      -
 
-With tile-pass-8 the balance point lies at 245.2 + 215.1 / 1.2 = 424.5 ps as the tree stage counts it (midway between early and late). Routed and timed flat at SS (top-pass-20, clock-check-13), the tile clock pins see 278.7 to 286.5 ps, the latest flop or SRAM 552.4 ps and the ``aclk`` flops at most 493.6 ps.
+With tile-pass-10 the balance point lies at 244.9 + 225.7 / 1.2 = 433.0 ps as the tree stage counts it (midway between early and late). Routed and timed flat at SS (top-pass-21, clock-check-14), the tile clock pins see 281.9 to 293.5 ps, the latest flop or SRAM 574.8 ps and the ``aclk`` flops at most 496.7 ps.
 
 The tree stage estimates clock wires at 22 ohm and 0.09 fF per um, the values that extraction gave the routed trunk of top-pass-6 (21 to 24 ohm and 0.07 to 0.10 fF per um, pins included). Every net that the clock scripts create is marked as a clock net, because the estimate takes the signal wire's figures (32 ohm and 0.173 fF per um) for any other net. top-pass-6's trunk nets were estimated so, which put its tile clock pins at 416 to 424 ps after the tree stage, where extraction after routing gave 301 to 369 ps.
 
@@ -401,17 +401,17 @@ Skew is the spread of the late arrival at SS. It must stay at or below 100 ps ac
      - Derivation
    * - Tile clock pins
      - 10 ps
-     - Equal branches of the binary trunk. top-pass-20 has 7.8 ps routed (clock-check-13).
+     - Equal branches of the binary trunk. top-pass-21 has 11.6 ps routed (clock-check-14), over this budget; top-pass-20 had 7.8 ps. The block's skew stays within its limit (below).
    * - Inside a tile
      - 80 ps
-     - The tile's own limit. tile-pass-6 as routed had 82.1 ps in the flat check on top-pass-19; with the routed clock ECO below, tile-pass-8 has 68.9 ps in the flat check on top-pass-20 (clock-check-13).
+     - The tile's own limit. tile-pass-6 as routed had 82.1 ps in the flat check on top-pass-19; with the routed clock ECO below, tile-pass-8 had 68.9 ps on top-pass-20 (clock-check-13), and tile-pass-10, routed at 99.3 ps, has 79.4 to 79.5 ps on top-pass-21 (clock-check-14).
    * - Top registers and SRAMs
      - 20 ps
      - Each group's mean within 20 ps of the balance point, which lies in the middle of the tiles' window.
 
-The tiles' flops then span at most 90 ps, and the top's registers lie inside that window, so the block stays within 100 ps. top-pass-20 gives 87.3 ps routed (465.2 to 552.4 ps, clock-check-13).
+The tiles' flops then span at most 90 ps, and the top's registers lie inside that window, so the block stays within 100 ps. top-pass-21 gives 91.0 ps routed (483.8 to 574.8 ps, clock-check-14).
 
-The tile's tree is built by the tree builder on placement estimates: a BUFx16f root, BUFx4 to BUFx12 below it, leaf clusters of 20 registers within 40 um, and levels balanced across the clock gates. Routed, three of the lattice rows' gated trees come late. All 24 row trees of the lattice file overlap in one area about 25 um by 45 um, and the root nets of three of them (one BUFx16f to eight BUFx12 across the row) detour on M4 to 121 to 192 um of wire, against about 80 um for the others, so that their root stage takes 67 to 75 ps at SS in place of 32 to 35 ps. The tile's ECO stage on the routed database therefore measures every register's clock arrival on the routed extraction at SS and slows each clock gate whose registers come earlier than the latest register less 70 ps, by slower flavours of the gate and then of its root buffer (SLVT to LVT to RVT). A flavour has the cell's layout but for the implant, so the routing stands. The 10 ps left of the 80 ps cover the top's clock slew at the tile pin and the flat check's own reading. Sessions in both corners and modes then check setup and hold on the swapped database.
+The tile's tree is built by the tree builder on placement estimates: a BUFx16f root, BUFx4 to BUFx12 below it, leaf clusters of 20 registers within 40 um, and levels balanced across the clock gates. Routed, three of the lattice rows' gated trees come late. All 24 row trees of the lattice file overlap in one area about 25 um by 45 um, and the root nets of three of them (one BUFx16f to eight BUFx12 across the row) detour on M4 to 121 to 192 um of wire, against about 80 um for the others, so that their root stage takes 67 to 75 ps at SS in place of 32 to 35 ps. The tile's ECO stage on the routed database therefore measures every register's clock arrival on the routed extraction at SS and slows each clock gate whose registers come earlier than the latest register less 70 ps, by slower flavours of the gate and then of its root buffer (SLVT to LVT to RVT). A flavour has the cell's layout but for the implant, so the routing stands. The 10 ps left of the 80 ps cover the top's clock slew at the tile pin and the flat check's own reading. A later gate makes the paths into its registers shorter in hold: on tile-pass-8 the swaps took the tile's hold at FF from +11.2 to +7.0 ps. The same stage's fast sessions therefore slow down the hold paths that come within 8 ps at FF (the tree's hold margin) by slower flavours of their cells. Most of those paths are a scan input wired straight to the output of another register, so in the functional session the launching register may change flavour too (LVT to RVT), while every path through the cell and into the register keeps 200 ps of setup at FF. Sessions in both corners and modes then check setup and hold on the swapped database.
 
 Port registers
 ^^^^^^^^^^^^^^

@@ -1217,3 +1217,43 @@ Records
      - 
      - 0 markers
      - SIGNOFF PASS, 30 checks passed
+   * - tile-pass-10, signoff-tile-11
+     - 0669700
+     - tile
+     - GDS, views and sign-off (recorded)
+     - +19.7
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0 markers
+     - SIGNOFF PASS; cells 8,468.4 um2, 57.56% of the core (57.94% with the tap cells); skew 79.4 ps after the clock swaps (99.3 ps routed)
+   * - top-pass-21, signoff-top-11
+     - 0669700
+     - top
+     - GDS and sign-off (recorded)
+     - +26.2
+     - 0
+     - +3.9 at FF
+     - 0
+     - 0 markers
+     - SIGNOFF PASS, 29 checks; IR 1.30% / 1.38%
+   * - clock-check-14, flat-timing-10
+     - 0669700, top-pass-21 and tile-pass-10
+     - both
+     - own checks (make check-own)
+     - +19.7 (flat, SS)
+     - 
+     - +3.9 (flat, FF)
+     - 
+     - 
+     - every check passed: insertion 574.8 ps, block skew 91.0 ps, 79.5 ps inside each tile, 39 stages, fanout 24
+   * - gate-workload-tile-9, gate-workload-top-12, scan-shift-11, check-top-18, handoff-7
+     - 0669700 scripts on tile-pass-10 and top-pass-21
+     - both
+     - workload and scan shift on the routed netlists, floorplan checks, hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile latency 70, block latency 81, 8.00 jobs per 16 cycles; every chain intact; every check passed
