@@ -96,8 +96,8 @@ The top floorplan was drawn again to meet the outline goal of 144,400 um2 (537.3
    * - F1
      - The skew inside a tile is over its limit: 180.2 to 267.6 ps in tile-pass-5's slow view (87.4 ps) and 82.0 ps in the flat check, against 80 ps.
      - high
-     - The tile's tree is built for its budget: each clock gate moves to its registers and takes an SLVT gate sized for its load, under an SLVT root buffer and a BUFx4 to BUFx12 tree with balanced levels. Routed, tile-pass-6's registers arrive from 175.0 to 253.2 ps (78.2 ps), and sign-off measures 76.6 ps of clock skew, within 80 ps with little margin; its leaf wires, not its gates, now set the spread.
-     - signoff-tile-8 (clocks); the own clock check (``make check-clock-tree``) on a routed pair of levels, not yet run.
+     - The tile's tree is built for its budget: each clock gate moves to its registers and takes an SLVT gate sized for its load, under an SLVT root buffer and a BUFx4 to BUFx12 tree with balanced levels. Routed, tile-pass-6's registers arrive from 175.0 to 253.2 ps (78.2 ps), and sign-off measures 76.6 ps of clock skew, within 80 ps with little margin; its leaf wires, not its gates, now set the spread. The flat check then read 82.1 ps, since some lattice rows' root nets detour when routed, and a stage on the routed tile now slows the clock gates whose registers come early by slower flavours, which keep the routing (runs/tenth-pass.rst). tile-pass-10, routed at 99.3 ps, reads 79.4 to 79.5 ps in the flat check on top-pass-21, within 80 ps by 0.5 ps.
+     - signoff-tile-11 (clocks); the own clock check (``make check-clock-tree``): clock-check-14 on top-pass-21 with tile-pass-10.
    * - F2
      - The sign-off command counts each tile's outline as used area, which gives 91.5% at the top against the 54% limit.
      - none

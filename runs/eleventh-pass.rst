@@ -81,3 +81,14 @@ Own checks and hand-off on top-pass-21 with tile-pass-10
 * ``make check-top`` (check-top-18): every check passed; utilization 52.5%, SLVT 5.9% of 14,027 cells, central channel 5.640 um.
 * ``make handoff`` (handoff-7): every view of both levels written one corner a session and read back; every read-back check passed.
 * ``make pictures``: runs/pictures/tile_route.png and runs/pictures/top_route.png now show tile-pass-10 and top-pass-21.
+
+Weaknesses found on reading the change and the runs
+---------------------------------------------------
+
+* The skew inside a tile meets its limit by 0.5 ps (79.5 ps against 80 ps). One lattice row (entry 1 row 2) sets the latest arrival, 33 ps after the next group; its gate and root buffer are SLVT already, and the routed-database stage can only slow cells down, so it cannot close that gap. A tile tree that gives that row's root net a shorter route, or a stage that may also speed a late gate, is left to later work.
+* The tile clock pins spread 11.6 ps routed (281.9 to 293.5 ps), over the 10 ps that the specification's skew budget gives the trunk (top-pass-20: 7.8 ps). The block's skew is within its limit (91.0 ps against 100 ps).
+* The hold swaps of the tile's fast shift session guard setup only in shift mode, where the registers' data inputs are held off; a cell that only functional paths use could take a slower flavour there unseen. The functional sessions that follow check setup and stop the stage if it falls below zero, but do not prevent it. In tile-pass-10 the shift session changed nothing.
+* The margins and guards of the ECO stages (``TILE_ECO_HOLD_MARGIN``, ``TILE_ECO_HOLD_SETUP_GUARD``, ``ECO_SETUP_MARGIN`` and the others) are Makefile settings and not inputs of the stage keys, so changing one on make's command line does not rerun the stage. The Makefile itself is not hashed either.
+* The top's routed-database sessions read hold at FF 29.6 ps worse than sign-off (-25.67 against +3.9 ps), as noted in the ninth pass; their hold swaps therefore act on a pessimistic view.
+* The tile's global-route database from the clean checkout differs in bytes from build20's, while its instances, placement and connections are the same (compared by an OpenDB listing); the routed and final databases and the final netlist are byte for byte the same.
+* Still open from the tenth pass: the tile's hand-off SPEF carries its writing date, so rewriting the tile's views reruns the whole top; flow/top/final.tcl repeats the routing strips' geometry of flow/top/route.tcl; the detailed route ends at 20 iterations.
