@@ -1,6 +1,48 @@
-=====================
-Sado-RTI release 1.0
-=====================
+=================
+Sado-RTI releases
+=================
+
+Release 1.1
+===========
+
+Release 1.1 is Sado-RTI as built from commit 0669700: the tile of tile-pass-10 and the top of top-pass-21, both routed to GDS with hand-off views. The RTL is release 1.0's; the flow changed for the tile's utilization and for the hold that its clock swaps cost (runs/eleventh-pass.rst). The commits after 0669700 up to 8104971 changed records, documents, the pending list and the CI script only. Both levels end their sign-off runs in SIGNOFF PASS, with the release bars too, and the project's own checks pass. No target of the specification is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Run
+     - Level
+     - Result
+   * - tile-pass-10, signoff-tile-11
+     - tile
+     - routed, no violation; SIGNOFF PASS, setup +19.7 ps, hold +4.9 ps at FF, cells 57.56% of the core (57.94% with the tap cells)
+   * - top-pass-21, signoff-top-11
+     - top
+     - routed, no violation; SIGNOFF PASS, 29 checks, setup +26.2 ps, hold +3.9 ps at FF, IR 1.30% and 1.38%
+   * - tile-release-3, top-release-3
+     - both
+     - ``signoff run --release``: SIGNOFF PASS, 28 and 30 checks passed
+   * - clock-check-14, flat-timing-10
+     - both
+     - clock insertion 574.8 ps, block skew 91.0 ps, 79.4 to 79.5 ps inside each tile, divided clock 496.7 ps; flat timing passed at SS and FF in both modes; 39 stages within bounds, fanout 24 at most
+   * - scan-shift-11, gate-workload-tile-9, gate-workload-top-12
+     - both
+     - every chain shifted intact; tile latency 70 cycles, block latency 81 cycles, 8.00 jobs per 16 cycles on the routed netlists
+   * - handoff-7
+     - both
+     - ``make handoff``: every view of both levels written one corner a session and read back, every read-back check passed
+   * - ci-8104971
+     - both
+     - ``bash .ci/run`` on a clean clone with only the system PATH and an empty HOME folder: every step passed, exit status 0
+   * - release-build-2
+     - both
+     - ``make signoff`` from a clean checkout of 0669700 (after ``make tile-grt`` in the same clone): the same databases byte for byte; tile SIGNOFF PASS; top SIGNOFF FAIL only on its record check, against top-pass-20's figures that runs/signoff.csv held at that commit; every own check passed. At 8104971, which changed records and documents only, the sign-off command on the same databases: tile and top SIGNOFF PASS (28 and 30 checks), records compared
+
+The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). The figures of each run are in the run table (runs/index.rst) and the eleventh pass's record.
+
+Release 1.0
+===========
 
 Release 1.0 is Sado-RTI as built from commit 9b6efaa: the tile of tile-pass-6 and the top of top-pass-19, both routed to GDS with hand-off views. The RTL and the flow have not changed since that commit, and the tile's flow files are still those of tile-pass-6 (d5477a5). Both levels end their sign-off runs in SIGNOFF PASS, with the release bars too. Two targets of the specification are still missed by the project's own checks, and they are listed below with their best figures.
 
@@ -82,4 +124,4 @@ Built once from a clean checkout
 After release 1.0
 -----------------
 
-The skew inside a tile was closed after this release by a clock ECO on the routed tile (3486e27, runs/tenth-pass.rst): tile-pass-8 with top-pass-20 (8713152), both signed off (signoff-tile-10, signoff-top-10), with the release bars too (tile-release-2, top-release-2), and with every own check passing but the tile's utilization (58.6%, still in the pending list). The README gives their figures. That state has not been built from a clean checkout.
+The skew inside a tile was closed after this release by a clock ECO on the routed tile (3486e27, runs/tenth-pass.rst): tile-pass-8 with top-pass-20 (8713152), both signed off (signoff-tile-10, signoff-top-10), with the release bars too (tile-release-2, top-release-2), and with every own check passing but the tile's utilization (58.6%, then still in the pending list). That state was never built from a clean checkout. Release 1.1 (above) closes the utilization as well.

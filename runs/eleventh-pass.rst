@@ -2,7 +2,7 @@
 Eleventh pass
 =============
 
-This pass works the one open item of the specification that the tenth pass left, the tile's utilization, with a new tile (tile-pass-10) and a new top on it (top-pass-21), and builds that state once from a clean checkout with ``make signoff`` (release-build-2). All flow runs use ``NUM_CORES=8``. The build folders are under /var/cache/sado-rti and are not kept.
+This pass works the one open item of the specification that the tenth pass left, the tile's utilization, with a new tile (tile-pass-10) and a new top on it (top-pass-21), and builds that state once from a clean checkout with ``make signoff`` (release-build-2, release 1.1). All flow runs use ``NUM_CORES=8``. The build folders are under /var/cache/sado-rti and are not kept.
 
 The flow change (0669700)
 -------------------------
@@ -81,6 +81,24 @@ Own checks and hand-off on top-pass-21 with tile-pass-10
 * ``make check-top`` (check-top-18): every check passed; utilization 52.5%, SLVT 5.9% of 14,027 cells, central channel 5.640 um.
 * ``make handoff`` (handoff-7): every view of both levels written one corner a session and read back; every read-back check passed.
 * ``make pictures``: runs/pictures/tile_route.png and runs/pictures/top_route.png now show tile-pass-10 and top-pass-21.
+
+Release runs and continuous integration
+---------------------------------------
+
+* ``signoff run signoff/tile.toml --release`` on tile-pass-10 (tile-release-3, its own output folder): SIGNOFF PASS, 28 checks passed. ``signoff run signoff/top.toml --release`` on top-pass-21 (top-release-3): SIGNOFF PASS, 30 checks passed, with signoff-top-11's figures. With the pending list empty, the release bars have no open item to fail on.
+* ``bash .ci/run`` on a clean clone of 9e4f62f with only the system's PATH (no /opt/eda/bin and no pyenv) and an empty HOME folder stopped at once: the system Python refused ``pip install pytest`` (``externally-managed-environment``). The CI run now installs pytest with pip only where the Python allows it and otherwise takes the distribution's python3-pytest (c46de7b). On a clean clone of 8104971 with the same environment (ci-8104971) it installed python3-pytest by apt, and every step passed with exit status 0 in about 22 minutes on two cores, while other runs used the rest of the machine. ``signoff lock`` said N/A there, since such a clone has nothing to compare the locked files with.
+
+Built from a clean checkout (release-build-2)
+---------------------------------------------
+
+A fresh clone of 0669700 with an empty build folder, pinned to seven cores while other runs used the rest: ``make tile-grt NUM_CORES=8`` (20:25 to 21:16, while tile-pass-10's detailed route held the memory), then ``make signoff NUM_CORES=8`` in the same clone (21:16 to 00:53). It built the tile from synthesis to its views and the top from synthesis to GDS with no step by hand.
+
+* The tile's sign-off run: SIGNOFF PASS, 28 checks passed, its record compared within the tolerance with the figures that runs/signoff.csv held at that commit (tile-pass-8's).
+* The top's sign-off run: SIGNOFF FAIL on one check, ``record``: setup slack 26.2 ps against the 80.1 ps recorded at that commit (top-pass-20's figure; tile-pass-10's and top-pass-21's figures were recorded afterwards, in 9e4f62f). The other 29 checks passed.
+* The own checks all passed with tile-pass-10's and top-pass-21's figures: flat timing at SS and FF in both modes, insertion 574.8 ps, block skew 91.0 ps, 79.4 to 79.5 ps inside each tile, the 39 stages, fanout 24, the four-state simulation and scan shift. ``make signoff`` ended with status 1, from the top's record check alone.
+* The tile's 5_route.odb, 6_final.odb, 6_final.v and 6_final.def and the top's 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, 6_final.v and 6_final.def are byte for byte those of tile-pass-10 and top-pass-21 in build20.
+
+The same clone was then checked out at 8104971, whose design, constraint and flow files are those of 0669700 (the commits between changed records, documents, the pending list and the CI script), and the sign-off command ran on both levels on the same databases, each into its own output folder: the tile SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30 checks, both with the record compared and passed. The stages were not run again at 8104971, since their keys hash the same files.
 
 Weaknesses found on reading the change and the runs
 ---------------------------------------------------

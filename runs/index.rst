@@ -1257,3 +1257,33 @@ Records
      - 
      - 
      - tile latency 70, block latency 81, 8.00 jobs per 16 cycles; every chain intact; every check passed
+   * - tile-release-3, top-release-3
+     - 9e4f62f, tile-pass-10 and top-pass-21
+     - both
+     - sign-off with --release
+     - +19.7 / +26.2
+     - 
+     - +4.9 / +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks passed (tile) and 30 (top)
+   * - ci-8104971
+     - 8104971, clean clone
+     - both
+     - ``bash .ci/run`` with only the system PATH set and an empty HOME folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, about 22 minutes on two cores; an earlier try on 9e4f62f stopped when the system Python refused to install pytest (fixed in c46de7b)
+   * - release-build-2
+     - 0669700 (then 8104971 for sign-off), clean checkout
+     - both
+     - make tile-grt and make signoff; sign-off again at 8104971
+     - +19.7 / +26.2
+     - 
+     - +4.9 / +3.9
+     - 0
+     - 0 markers
+     - databases byte for byte tile-pass-10 and top-pass-21; tile PASS; top FAIL only on record (80.1 ps recorded at 0669700); own checks all passed; at 8104971 tile and top SIGNOFF PASS (28, 30 checks)

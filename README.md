@@ -4,7 +4,7 @@ Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core
 
 ![top-pass-21, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
-Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-10, signoff-tile-11) and the top (top-pass-21, signoff-top-11), both built from 0669700, with setup +26.2 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.38%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass too: flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. The tile's final cells now fill 57.56% of its core (57.94% with the tap cells), within 58%, and `signoff/pending` is empty: every target of the specification is met by this state. Release 1.0 (9b6efaa) was built once from a clean checkout with `make signoff`; the release note is doc/release.rst, and the details of this state are in runs/eleventh-pass.rst.
+Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-10, signoff-tile-11) and the top (top-pass-21, signoff-top-11), both built from 0669700, with setup +26.2 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.38%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass too: flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. The tile's final cells now fill 57.56% of its core (57.94% with the tap cells), within 58%, and `signoff/pending` is empty: every target of the specification is met by this state. This state is release 1.1 (0669700): it was built once from a clean checkout with `make signoff` to the same databases byte for byte, and signed off there at 8104971, which changed records and documents only. The release note is doc/release.rst, and the details are in runs/eleventh-pass.rst.
 
 ## Targets and measured results
 
@@ -67,7 +67,9 @@ Closed so far:
 - The skew inside each tile meets the specification, by 0.5 ps: the routed tile's stage slows the clock gates whose registers come early (54 cells to slower flavours, 99.3 ps to 79.4 ps), and the flat check reads 79.4 to 79.5 ps in the top. The latest registers are one lattice row's, whose root net is the longest of the 24 rows' (103.2 um against a median of 44.4 um, 70.0 um of it on M4; runs/eleventh-pass.rst).
 - The block's clock insertion (574.8 ps) and skew (91.0 ps) meet the specification.
 - Flat timing across the hierarchy passes at SS and FF in both modes; all 8 top scan chains and the tile's 4 shift intact on the routed netlists; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
+- Release 1.1 (0669700) was built once by `make signoff` from a clean checkout (release-build-2): the databases of both levels byte for byte those of tile-pass-10 and top-pass-21, every own check passed, the tile SIGNOFF PASS, and the top SIGNOFF FAIL on its record check alone, since the figures in runs/signoff.csv at that commit were still top-pass-20's (setup 80.1 ps recorded, 26.2 ps measured). At 8104971, whose design and flow files are the same, the sign-off command on those databases passed at both levels with the records compared (28 and 30 checks). The release runs (`signoff run --release`, tile-release-3 and top-release-3) passed as well.
 - Release 1.0 (9b6efaa) was rebuilt once by `make signoff` from a clean checkout (release-build-1): both levels SIGNOFF PASS, the rebuilt databases byte for byte those of the release.
+- `bash .ci/run` on a clean clone of 8104971, with only the system PATH and an empty HOME folder, passed every step and exited with status 0 (ci-8104971); it now installs pytest from the distribution where the system Python refuses pip.
 
 Open:
 
