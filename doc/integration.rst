@@ -244,4 +244,4 @@ Open items
 
 No item of the specification is open, and the project's pending list is empty. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within the specification's 58% (signoff-tile-11). The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps).
 
-The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off. The tile's routed-database stage swaps flavours only as well: clock gates and root buffers for its skew, and registers on hold paths.
+The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off. The tile's routed-database stage swaps flavours only as well: clock gates and root buffers for its skew, and cells on hold paths (in tile-pass-10, 390 registers).

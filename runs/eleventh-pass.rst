@@ -96,7 +96,7 @@ A fresh clone of 0669700 with an empty build folder, pinned to seven cores while
 * The tile's sign-off run: SIGNOFF PASS, 28 checks passed, its record compared within the tolerance with the figures that runs/signoff.csv held at that commit (tile-pass-8's).
 * The top's sign-off run: SIGNOFF FAIL on one check, ``record``: setup slack 26.2 ps against the 80.1 ps recorded at that commit (top-pass-20's figure; tile-pass-10's and top-pass-21's figures were recorded afterwards, in 9e4f62f). The other 29 checks passed.
 * The own checks all passed with tile-pass-10's and top-pass-21's figures: flat timing at SS and FF in both modes, insertion 574.8 ps, block skew 91.0 ps, 79.4 to 79.5 ps inside each tile, the 39 stages, fanout 24, the four-state simulation and scan shift. ``make signoff`` ended with status 1, from the top's record check alone.
-* The tile's 5_route.odb, 6_final.odb, 6_final.v and 6_final.def and the top's 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, 6_final.v and 6_final.def are byte for byte those of tile-pass-10 and top-pass-21 in build20.
+* The tile's 5_route.odb, 6_final.odb, 6_final.v and 6_final.def and the top's 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, 6_final.v and 6_final.def are byte for byte those of tile-pass-10 and top-pass-21 in build20, so runs/pictures/tile_route.png and runs/pictures/top_route.png show this build's layout too; no picture of its own was drawn.
 
 The same clone was then checked out at 8104971, whose design, constraint and flow files are those of 0669700 (the commits between changed records, documents, the pending list and the CI script), and the sign-off command ran on both levels on the same databases, each into its own output folder: the tile SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30 checks, both with the record compared and passed. The stages were not run again at 8104971, since their keys hash the same files.
 
