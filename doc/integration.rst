@@ -4,7 +4,7 @@ Sado-RTI integration notes
 
 Sado-RTI is delivered as one hardened block, ``sado_top``, which contains eight hardened tiles (``sado_tile``). You connect it to traversal on the west edge, to hit processing on the east edge and to the register bus on the south edge. These notes cover what the chip needs beyond the port lists in the Sado-RTI interface document.
 
-Unless a figure names another run, the figures below come from the routed databases of tile-pass-10 and top-pass-21 (built from the commit that the README names for them), from their sign-off runs signoff-tile-11 and signoff-top-11, and from handoff-7, the run of ``make handoff`` on those databases. Both levels end their sign-off runs in SIGNOFF PASS. The items under Open items apply to every view. tile-pass-8 is tile-pass-6's routed tile with the clock ECO of the tile's routed-database stage, which changed the flavour of eight clock gates and no wiring.
+Unless a figure names another run, the figures below come from the routed databases of tile-pass-10 and top-pass-21 (built from the commit that the README names for them), from their sign-off runs signoff-tile-11 and signoff-top-11, and from handoff-7, the run of ``make handoff`` on those databases. release-build-3, one ``make signoff`` on a clean checkout of c1cb5be, rebuilt the same databases byte for byte and reproduced the sign-off, own-check and read-back figures, and handoff-8 wrote the views again from them. Both levels end their sign-off runs in SIGNOFF PASS. The items under Open items apply to every view. tile-pass-8 is tile-pass-6's routed tile with the clock ECO of the tile's routed-database stage, which changed the flavour of eight clock gates and no wiring.
 
 
 Hand-off views

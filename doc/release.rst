@@ -2,6 +2,36 @@
 Sado-RTI releases
 =================
 
+Release 1.2
+===========
+
+Release 1.2 is Sado-RTI as built from commit c1cb5be by one ``make signoff`` on a clean checkout (release-build-3). Its design, constraint and flow files are release 1.1's, and the build gave the same databases byte for byte: the tile of tile-pass-10 and the top of top-pass-21. What release 1.2 adds is the proof that one command at one commit rebuilds both levels to GDS and signs them off: the sign-off run of each level ends in SIGNOFF PASS with the recorded figures compared, the project's own checks pass in the same run, and ``make signoff`` ends with status 0. No target of the specification is open, and the pending list is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Run
+     - Level
+     - Result
+   * - release-build-3, signoff-tile-12, signoff-top-12
+     - both
+     - ``make signoff`` from a clean checkout of c1cb5be, 3 h 48 min on eight cores: tile SIGNOFF PASS (28 checks, setup +19.7 ps, hold +4.9 ps at FF), top SIGNOFF PASS (30 checks, setup +26.2 ps, hold +3.9 ps at FF, IR 1.30% and 1.38%); flat timing at SS and FF in both modes, clock insertion 574.8 ps, block skew 91.0 ps, 79.4 to 79.5 ps inside each tile, 39 stages within bounds, fanout 24 at most, four-state and scan shift all passed; status 0
+   * - check-tile-1, check-top-19
+     - both
+     - floorplan and constraint checks on the placed levels: utilization 56.5% and 52.5%, SLVT 8.3% and 5.9%, channels at most 3.456 um
+   * - gate-workload-tile-10, gate-workload-top-13
+     - both
+     - tile latency 70 cycles on every job, block latency 81 cycles, 8.00 jobs per 16 cycles on the routed netlists
+   * - handoff-8
+     - both
+     - ``make handoff handoff-reports``: every view of both levels written and read back, stage timing report and fanout report passed
+   * - tile-release-4, top-release-4
+     - both
+     - ``signoff run --release``: SIGNOFF PASS, 28 and 30 checks passed
+
+The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). The details are in the twelfth pass's record.
+
 Release 1.1
 ===========
 

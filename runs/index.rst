@@ -239,14 +239,6 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - tile FAIL (sdc), top PARTIAL
 
-Records
--------
-
-* `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3, trial-top-1 and trial-top-2.
-* `Early checks <early-checks.rst>`_ covers early-1.
-* `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6 and function-2.
-* `Reset and scan simulations <reset-and-scan-simulations.rst>`_ covers four-state-1 and scan-shift-1.
-* `First pass <first-pass.rst>`_ covers trial-top-3, tile-pass-1, tile-clone-1, top-grt-1 to top-grt-5, signoff-tile-1 and scan-shift-2.
    * - tile-pass-2
      - 1300bef
      - tile
@@ -1287,3 +1279,53 @@ Records
      - 0
      - 0 markers
      - databases byte for byte tile-pass-10 and top-pass-21; tile PASS; top FAIL only on record (80.1 ps recorded at 0669700); own checks all passed; at 8104971 tile and top SIGNOFF PASS (28, 30 checks)
+   * - release-build-3, signoff-tile-12, signoff-top-12
+     - c1cb5be, clean checkout
+     - both
+     - make signoff (both levels to GDS, sign-off, own checks)
+     - +19.7 / +26.2
+     - 0
+     - +4.9 / +3.9 at FF
+     - 0
+     - 0 markers
+     - status 0; tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks), records compared; own checks all passed; databases byte for byte tile-pass-10 and top-pass-21
+   * - check-tile-1, check-top-19, gate-workload-tile-10, gate-workload-top-13, handoff-8
+     - c1cb5be, release-build-3's clone
+     - both
+     - floorplan checks, workload on the routed netlists, hand-off views and both reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passed; tile 56.5%, top 52.5%, SLVT 8.3% and 5.9%; tile latency 70, block latency 81, 8.00 jobs per 16 cycles; 39 stages, fanout 24
+   * - tile-release-4, top-release-4
+     - c1cb5be, release-build-3's databases
+     - both
+     - sign-off with --release
+     - +19.7 / +26.2
+     - 
+     - +4.9 / +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks passed (tile) and 30 (top)
+
+Records
+-------
+
+* `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3, trial-top-1 and trial-top-2.
+* `Early checks <early-checks.rst>`_ covers early-1.
+* `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6 and function-2.
+* `Reset and scan simulations <reset-and-scan-simulations.rst>`_ covers four-state-1 and scan-shift-1.
+* `First pass <first-pass.rst>`_ covers trial-top-3, tile-pass-1, tile-clone-1, top-grt-1 to top-grt-5, signoff-tile-1 and scan-shift-2.
+* `Second pass <second-pass.rst>`_ covers the tile rebuilt with register clones and the top's global route.
+* `Third pass <third-pass.rst>`_ covers the tile's recorded sign-off and the top's first detailed routes.
+* `Fourth pass <fourth-pass.rst>`_ covers the rebuild from an empty build folder (tile-pass-3, top-pass-1).
+* `Fifth pass <fifth-pass.rst>`_ covers the top rebuilt on tile-pass-5's routed views.
+* `Sixth pass <sixth-pass.rst>`_ covers tile-pass-6, the RTL changes from reports and the new top floorplan.
+* `Seventh pass <seventh-pass.rst>`_ covers the top on the new floorplan to GDS and its sign-off run.
+* `Eighth pass <eighth-pass.rst>`_ covers the top's grid, queue, divider and slew repairs and the rebuild on a new machine.
+* `Ninth pass <ninth-pass.rst>`_ covers tile-pass-7 and top-pass-19.
+* `Tenth pass <tenth-pass.rst>`_ covers tile-pass-8, tile-pass-9, top-pass-20, release 1.0 and release-build-1.
+* `Eleventh pass <eleventh-pass.rst>`_ covers tile-pass-10, top-pass-21, release 1.1 and release-build-2.
+* `Twelfth pass <twelfth-pass.rst>`_ covers release-build-3 and release 1.2.

@@ -4,32 +4,32 @@ Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core
 
 ![top-pass-21, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
-Both levels end their whole sign-off runs in **SIGNOFF PASS**: the tile (tile-pass-10, signoff-tile-11) and the top (top-pass-21, signoff-top-11), both built from 0669700, with setup +26.2 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.38%), electrical, clocks, equivalence, gate simulation, bench, coverage and mutants all passed. The own checks pass too: flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), scan shift through every chain, the workload on the routed netlists, the stage timing and the register fanout. The tile's final cells now fill 57.56% of its core (57.94% with the tap cells), within 58%, and `signoff/pending` is empty: every target of the specification is met by this state. This state is release 1.1 (0669700): it was built once from a clean checkout with `make signoff` to the same databases byte for byte, and signed off there at 8104971, which changed records and documents only. The release note is doc/release.rst, and the details are in runs/eleventh-pass.rst.
+Both levels end their whole sign-off runs in **SIGNOFF PASS**, from one `make signoff` on a clean checkout of c1cb5be (release-build-3, release 1.2): the tile (tile-pass-10's database, signoff-tile-12) and the top (top-pass-21's database, signoff-top-12), with setup +26.2 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.38%), electrical, clocks, equivalence, gate simulation, bench, coverage, mutants and the comparison with the recorded figures all passed. The same run passed the own checks: flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), the stage timing, the register fanout, the four-state simulation and scan shift through every chain. In the same clone the floorplan checks, the workload on the routed netlists, the hand-off views with both reports and the release runs (`signoff run --release`) passed as well. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within 58%, and `signoff/pending` is empty: every target of the specification is met by this state. The databases are byte for byte those of tile-pass-10 and top-pass-21, built from 0669700, whose design, constraint and flow files c1cb5be keeps. The release note is doc/release.rst, and the details are in runs/twelfth-pass.rst and runs/eleventh-pass.rst.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-10: +19.7 ps (sign-off); top-pass-21: +26.2 ps, met at every corner and mode (sign-off); flat across the hierarchy at SS: +19.7 ps in both modes, on a path inside the tiles (own check) | signoff-tile-11 and signoff-top-11, 0669700; flat-timing-10 on top-pass-21 |
-| hold at FF | no violation | tile-pass-10: +4.9 ps at FF, +14.9 ps at SS (sign-off, both modes); top-pass-21: +3.9 ps at FF, +16.1 ps at SS (sign-off, both modes); flat: +3.9 ps at FF, +18.3 ps at SS in both modes (own check) | signoff-tile-11; signoff-top-11, 0669700; flat-timing-10 |
-| AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; its hold and setup are in the top's sign-off run | 93580f2 |
-| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | flat at SS (own check): top-pass-21 574.8 ps at most (a tile's lattice row), met, 496.7 ps through the divider, met | clock-check-14 on top-pass-21, 0669700 |
-| clock skew | 100 ps, 80 ps inside a tile | flat at SS (own check): top-pass-21 91.0 ps across the block (483.8 to 574.8 ps), met, and 79.4 to 79.5 ps inside each tile, met by 0.5 ps (tile-pass-10's clock ECO; 99.3 ps before it); port registers within 29.2 ps of the mean arrival (sign-off, limit 45.5 ps); clock slew at TT 27.7 ps at most at the top and 36.2 ps in the tile (limit 60 ps) | clock-check-14 and signoff-top-11 on top-pass-21, 0669700; signoff-tile-11 |
-| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals; 70 on every job of tile-pass-10's routed netlist | signoff-tile-11; gate-workload-tile-9 on tile-pass-10, 0669700 |
-| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-21's routed netlist with tile-pass-10's inside | signoff-top-11; gate-workload-top-12 on top-pass-21, 0669700 |
-| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-21's routed netlists (1,033 results checked in 3,271 cycles) | signoff-top-11; gate-workload-top-12 on top-pass-21 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, WNS >= 0 | tile-pass-10: +19.7 ps (sign-off); top-pass-21: +26.2 ps, met at every corner and mode (sign-off); flat across the hierarchy at SS: +19.7 ps in both modes, on a path inside the tiles (own check) | signoff-tile-12, signoff-top-12 and the flat timing check in release-build-3, c1cb5be (first in signoff-tile-11, signoff-top-11 and flat-timing-10 at 0669700) |
+| hold at FF | no violation | tile-pass-10: +4.9 ps at FF, +14.9 ps at SS (sign-off, both modes); top-pass-21: +3.9 ps at FF, +16.1 ps at SS (sign-off, both modes); flat: +3.9 ps at FF, +18.3 ps at SS in both modes (own check) | signoff-tile-12, signoff-top-12 and the flat timing check in release-build-3, c1cb5be |
+| AXI clock | 1818 ps, divided and synchronous | defined on a named buffer after the divider; its hold and setup are in the top's sign-off run | 93580f2; signoff-top-12 in release-build-3, c1cb5be |
+| clock insertion | 600 ps to any flop or SRAM, 720 ps through the divider | flat at SS (own check): top-pass-21 574.8 ps at most (a tile's lattice row), met, 496.7 ps through the divider, met | the clock check in release-build-3, c1cb5be (first in clock-check-14 at 0669700) |
+| clock skew | 100 ps, 80 ps inside a tile | flat at SS (own check): top-pass-21 91.0 ps across the block (483.8 to 574.8 ps), met, and 79.4 to 79.5 ps inside each tile, met by 0.5 ps (tile-pass-10's clock ECO; 99.3 ps before it); port registers within 29.2 ps of the mean arrival (sign-off, limit 45.5 ps); clock slew at TT 27.7 ps at most at the top and 36.2 ps in the tile (limit 60 ps) | the clock check and signoff-top-12 in release-build-3, c1cb5be; signoff-tile-12 |
+| tile latency | at most 88 cycles, identical for every job | 70 cycles on every job (min = max), sign-off goals; 70 on every job of tile-pass-10's routed netlist | signoff-tile-12; gate-workload-tile-10 on release-build-3, c1cb5be |
+| block latency without contention | at most 108 cycles | 81 cycles on the RTL (bench, sign-off goal); 81 on top-pass-21's routed netlist with tile-pass-10's inside | signoff-top-12; gate-workload-top-13 on release-build-3, c1cb5be |
+| throughput on the workload | at least 7 jobs per 16 cycles | 8.00 jobs per 16 cycles on the RTL (sign-off goal); 8.00 on top-pass-21's routed netlists (1,033 results checked in 3,271 cycles) | signoff-top-12; gate-workload-top-13 on release-build-3, c1cb5be |
 | cells per tile (plan 26,000, limit 52,000) | at most 52,000 | 47,618 cells, buffers and ties aside; 51,495 synthesized (sign-off) | signoff-tile-8 |
-| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 14,027 cells at placement; 11,874 synthesized, 11,163 of them logic (sign-off size check) | check-top-18 on top-pass-21, 0669700; signoff-top-11 |
-| utilization | 58% tile, 54% top | tile 56.5% at placement (tile-pass-6's placement, which tile-pass-10 keeps), and its final cells (8,468.4 um2) fill 57.56% of the 14,713 um2 core (57.94% with the tap cells), met; top 52.5% by the specification's definition at placement | check-tile on tile-pass-6; signoff-tile-11, 0669700; check-top-18 on top-pass-21 |
-| outline | 2:1, die area at most 15,250 um2 tile and 144,400 um2 top | tile 116.64 x 130.68 um (15,242.5 um2); top 537.3 x 268.65 um (144,346 um2 in sign-off's goal check), routed | signoff-tile-11; signoff-top-11, 0669700 |
-| SLVT share | at most 35% a level | tile 8.3% of 59,903 cells at placement (the routed-database stage then changed cells to slower flavours only); top 5.9% of 14,027 cells at placement (the routed-database ECO then changed cells to a faster flavour, not counted again) | check-tile on tile-pass-6; check-top-18 on top-pass-21, 0669700 |
-| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-10: all 39 stages within 60% to 100%, secant span at 95.2%, the slowest (secant multiply) at 97.8% | check-stage-timing on tile-pass-10, eleventh pass |
-| register fanout | at most 24 loads a register in the routed tile | tile-pass-10: largest 24, 0 of 8,396 over 24 | check-register-fanout on tile-pass-10, eleventh pass |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.138% on VDD, 0.168% on VSS (sign-off); top-pass-21: VDD 1.30% (at clock_leaf_queue_5), VSS 1.38% (sign-off) | signoff-tile-11; signoff-top-11 on top-pass-21, 0669700 |
-| DRC, LVS | clean | tile-pass-10: DRC and LVS PASS; top-pass-21: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-11; signoff-top-11 on top-pass-21, 0669700 |
-| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-10: PASS; top-pass-21: PASS, worst slew 289.1 ps at SS against 320 ps | signoff-tile-11; signoff-top-11 on top-pass-21, 0669700 |
-| scan | full scan, clock gating | tile-pass-10: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-21 with tile-pass-10's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | scan-shift-11 on top-pass-21, 0669700 |
-| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-8; formal-1; function-3, d5477a5 |
+| cells of the top's own logic (plan 15,000, limit 30,000) | at most 30,000 | 14,027 cells at placement; 11,874 synthesized, 11,163 of them logic (sign-off size check) | check-top-19 on release-build-3, c1cb5be; signoff-top-12 |
+| utilization | 58% tile, 54% top | tile 56.5% at placement (tile-pass-6's placement, which tile-pass-10 keeps), and its final cells (8,468.4 um2) fill 57.56% of the 14,713 um2 core (57.94% with the tap cells), met; top 52.5% by the specification's definition at placement | check-tile-1 and check-top-19 on release-build-3, c1cb5be; signoff-tile-12 |
+| outline | 2:1, die area at most 15,250 um2 tile and 144,400 um2 top | tile 116.64 x 130.68 um (15,242.5 um2); top 537.3 x 268.65 um (144,346 um2 in sign-off's goal check), routed | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
+| SLVT share | at most 35% a level | tile 8.3% of 59,903 cells at placement (the routed-database stage then changed cells to slower flavours only); top 5.9% of 14,027 cells at placement (the routed-database ECO then changed cells to a faster flavour, not counted again) | check-tile-1 and check-top-19 on release-build-3, c1cb5be |
+| march and secant stages | worst path of every stage between 60% and 100% of the period at SS, routed | tile-pass-10: all 39 stages within 60% to 100%, secant span at 95.2%, the slowest (secant multiply) at 97.8% | the stage check in release-build-3, c1cb5be; the stage timing report of handoff-8 |
+| register fanout | at most 24 loads a register in the routed tile | tile-pass-10: largest 24, 0 of 8,396 over 24 | the fanout check in release-build-3, c1cb5be; the fanout report of handoff-8 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.138% on VDD, 0.168% on VSS (sign-off); top-pass-21: VDD 1.30% (at clock_leaf_queue_5), VSS 1.38% (sign-off) | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
+| DRC, LVS | clean | tile-pass-10: DRC and LVS PASS; top-pass-21: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
+| electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-10: PASS; top-pass-21: PASS, worst slew 289.1 ps at SS against 320 ps | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
+| scan | full scan, clock gating | tile-pass-10: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-21 with tile-pass-10's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | the scan shift check in release-build-3, c1cb5be (first in scan-shift-11 at 0669700) |
+| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-12 and signoff-top-12 in release-build-3, c1cb5be; formal-1 for mutant 25 |
 
 ## Using the repository
 
@@ -58,11 +58,11 @@ The specification, the interface, the integration notes, the design review table
 
 ## Status
 
-RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reasons from reports (runs/sixth-pass.rst, RTL changes): the secant span stage (stage check), two tile assertions (gate simulation), the top's input ports and two wide selects (sign-off setup), and the ready outputs' reset gate (a bench finding against the requirements' reset rule).
+RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reasons from reports (runs/sixth-pass.rst, RTL changes): the secant span stage (stage check), two tile assertions (gate simulation), the top's input ports and two wide selects (sign-off setup), and the ready outputs' reset gate (a bench finding against the specification's reset rule).
 
 Closed so far:
 
-- Both levels are signed off on the current RTL and flow: signoff-tile-11 (tile-pass-10) and signoff-top-11 (top-pass-21), both built from 0669700, each SIGNOFF PASS.
+- Both levels are signed off on the current RTL and flow by one `make signoff` on a clean checkout of c1cb5be (release-build-3, release 1.2): signoff-tile-12 and signoff-top-12 each SIGNOFF PASS with the recorded figures compared, every own check passed, and `make signoff` ended with status 0. The databases are byte for byte those of tile-pass-10 and top-pass-21 (signoff-tile-11 and signoff-top-11, built from 0669700).
 - The tile's utilization now meets the specification (runs/eleventh-pass.rst): the tree stage repairs hold to 8 ps in place of 15 ps, the global route repairs setup to 10 ps and hold once more on its own, and the routed tile's stage slows the hold paths that its clock swaps shorten by slower flavours (390 registers from LVT to RVT). The final cells fill 57.56% of the core (57.94% with the tap cells).
 - The skew inside each tile meets the specification, by 0.5 ps: the routed tile's stage slows the clock gates whose registers come early (54 cells to slower flavours, 99.3 ps to 79.4 ps), and the flat check reads 79.4 to 79.5 ps in the top. The latest registers are one lattice row's, whose root net is the longest of the 24 rows' (103.2 um against a median of 44.4 um, 70.0 um of it on M4; runs/eleventh-pass.rst).
 - The block's clock insertion (574.8 ps) and skew (91.0 ps) meet the specification.
@@ -76,4 +76,4 @@ Open:
 - No target of the specification is open, and `signoff/pending` is empty. The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps).
 - The ECO on the routed database swaps cell flavours only; the repair that inserts cells stays off, since a new detailed-route session takes up every wired net again.
 
-`make handoff` on the final databases (tile-pass-10, top-pass-21) wrote every view and read each back (handoff-7, every read-back check passed).
+`make handoff handoff-reports` in release-build-3's clone of c1cb5be wrote every view of both levels and both reports, and read each view back (handoff-8, every read-back check passed, 39 of 39 stages within bounds, fanout at most 24).
