@@ -48,7 +48,7 @@ These ran from the same clone and build folder, beside or after ``make signoff``
    * - ``make gate-workload-top`` (gate-workload-top-13)
      - ``FIGURE jobs_per_16_cycles 8.00`` and ``FIGURE block_latency_cycles 81`` on the routed top with the routed tile inside, 1,033 results checked in 3,271 cycles, BENCH PASS
    * - ``make handoff handoff-reports HANDOFF_RUN=release-build-3`` (handoff-8)
-     - every view of both levels written one corner a session and read back; stage timing report PASS, 39 of 39 stages within bounds; fanout report PASS, largest 24 loads, 276 registers cloned into 986
+     - every view of both levels written one corner a session and read back, with the read-back figures of handoff-7 line for line; stage timing report PASS, 39 of 39 stages within bounds; fanout report PASS, largest 24 loads, 276 registers cloned into 986
    * - ``signoff run signoff/tile.toml --release`` (tile-release-4)
      - SIGNOFF PASS, 28 checks passed
    * - ``signoff run signoff/top.toml --release`` (top-release-4)
