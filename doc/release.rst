@@ -29,6 +29,9 @@ Release 1.2 is Sado-RTI as built from commit c1cb5be by one ``make signoff`` on 
    * - tile-release-4, top-release-4
      - both
      - ``signoff run --release``: SIGNOFF PASS, 28 and 30 checks passed
+   * - ci-2f5f8bd
+     - both
+     - ``bash .ci/run`` on a clean clone of 2f5f8bd (this release's records) with only the system PATH and an empty HOME folder: every step passed, exit status 0, about 14 minutes
 
 The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). The details are in the twelfth pass's record.
 

@@ -1309,6 +1309,16 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 0 markers
      - SIGNOFF PASS, 28 checks passed (tile) and 30 (top)
+   * - ci-2f5f8bd
+     - 2f5f8bd, clean clone
+     - both
+     - ``bash .ci/run`` with only the system PATH set and an empty HOME folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, about 14 minutes on eight cores
 
 Records
 -------

@@ -54,6 +54,11 @@ These ran from the same clone and build folder, beside or after ``make signoff``
    * - ``signoff run signoff/top.toml --release`` (top-release-4)
      - SIGNOFF PASS, 30 checks passed
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a clean clone of 2f5f8bd (the commit that records release-build-3) with only the system PATH and an empty HOME folder (ci-2f5f8bd), pinned to eight cores: every step passed and the run exited with status 0 after about 14 minutes (05:22 to 05:35). ``signoff lock`` said N/A there, since such a clone has nothing to compare the locked files with, and the early sign-off runs ended PARTIAL as they are meant to, with their own checks passed.
+
 The run table
 -------------
 
@@ -63,5 +68,6 @@ What this pass did not do
 -------------------------
 
 * The design, constraints and flow did not change, so the weaknesses of the eleventh pass stand as written there: the skew inside a tile meets its limit by 0.5 ps, the tile clock pins spread 11.6 ps against the 10 ps of the trunk's budget, hold at FF is +3.9 ps at the top and +4.9 ps in the tile, the top's setup is +26.2 ps, and the ECO stages' margins are not stage-key inputs.
+* A probe on tile-pass-10's final database (an OpenDB listing of each lattice clock gate, its root buffer and the eight leaf buffers below it; the script is not part of the repository) looked once more at the tile's latest group. Each lattice row's registers are spread across the whole lattice area, so each row's eight leaf buffers lie in a box of about 13 to 26 um by 29 to 42 um around the gate. Row 2 has the largest box in every entry (7.3 to 32.7 um by 77.2 to 119.6 um in entry 1), which agrees with its root net being the longest routed. The three row-2 trees are placed alike, and only entry 1's arrives late, so the route of that one net adds to the spread. Keeping each row's registers together at placement, or driving a row from two root buffers, would shorten these nets. Neither was tried, since either needs a new tile and top and a new clean build, which did not fit in this pass.
 * No layout picture was drawn from release-build-3's databases, for the reason given above.
 * The specification and the integration notes were not reread line by line. Their figures are the eleventh pass's, which this run reproduced.

@@ -69,7 +69,7 @@ Closed so far:
 - Flat timing across the hierarchy passes at SS and FF in both modes; all 8 top scan chains and the tile's 4 shift intact on the routed netlists; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
 - Release 1.1 (0669700) was built once by `make signoff` from a clean checkout (release-build-2): the databases of both levels byte for byte those of tile-pass-10 and top-pass-21, every own check passed, the tile SIGNOFF PASS, and the top SIGNOFF FAIL on its record check alone, since the figures in runs/signoff.csv at that commit were still top-pass-20's (setup 80.1 ps recorded, 26.2 ps measured). At 8104971, whose design and flow files are the same, the sign-off command on those databases passed at both levels with the records compared (28 and 30 checks). The release runs (`signoff run --release`, tile-release-3 and top-release-3) passed as well.
 - Release 1.0 (9b6efaa) was rebuilt once by `make signoff` from a clean checkout (release-build-1): both levels SIGNOFF PASS, the rebuilt databases byte for byte those of the release.
-- `bash .ci/run` on a clean clone of 8104971, with only the system PATH and an empty HOME folder, passed every step and exited with status 0 (ci-8104971); it now installs pytest from the distribution where the system Python refuses pip.
+- `bash .ci/run` on a clean clone of 2f5f8bd (release 1.2's records), with only the system PATH and an empty HOME folder, passed every step and exited with status 0 in about 14 minutes on eight cores (ci-2f5f8bd); it installs pytest from the distribution where the system Python refuses pip.
 
 Open:
 
