@@ -242,6 +242,6 @@ Two reports come with the views. Both are written into ``BUILD/handoff`` and bot
 Open items
 ----------
 
-No item of the specification is open, and the project's pending list is empty. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within the specification's 58% (signoff-tile-11). The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps).
+No item of the specification is open, and the project's pending list is empty. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within the specification's 58% (signoff-tile-11). The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). At FF the same check reads 80.9 ps inside each tile and 92.0 ps across the block. The specification takes skew at SS, so the tile's figure at FF is not judged, but it is 0.9 ps over the SS limit.
 
 The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off. The tile's routed-database stage swaps flavours only as well: clock gates and root buffers for its skew, and cells on hold paths (in tile-pass-10, 390 registers).

@@ -33,7 +33,7 @@ Release 1.2 is Sado-RTI as built from commit c1cb5be by one ``make signoff`` on 
      - both
      - ``bash .ci/run`` on a clean clone of 2f5f8bd (this release's records) with only the system PATH and an empty HOME folder: every step passed, exit status 0, about 14 minutes
 
-The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). The details are in the twelfth pass's record.
+The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). At FF the skew inside a tile reads 80.9 ps, which the specification does not judge (it takes skew at SS) but which is 0.9 ps over the SS limit. The details are in the twelfth pass's record.
 
 Release 1.1
 ===========

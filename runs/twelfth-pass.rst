@@ -68,6 +68,7 @@ What this pass did not do
 -------------------------
 
 * The design, constraints and flow did not change, so the weaknesses of the eleventh pass stand as written there: the skew inside a tile meets its limit by 0.5 ps, the tile clock pins spread 11.6 ps against the 10 ps of the trunk's budget, hold at FF is +3.9 ps at the top and +4.9 ps in the tile, the top's setup is +26.2 ps, and the ECO stages' margins are not stage-key inputs.
+* The clock check reports the skew inside each tile at FF as information: 80.9 ps, 0.9 ps over the 80 ps that the specification sets for the late arrival at SS (the block's skew at FF is 92.0 ps, within 100 ps). This was in clock-check-14 too and was not listed there. The specification takes skew at SS, so no target is missed, but a reader who applies the tile's limit at every corner would find it exceeded at FF.
 * A probe on tile-pass-10's final database (an OpenDB listing of each lattice clock gate, its root buffer and the eight leaf buffers below it; the script is not part of the repository) looked once more at the tile's latest group. Each lattice row's registers are spread across the whole lattice area, so each row's eight leaf buffers lie in a box of about 13 to 26 um by 29 to 42 um around the gate. Row 2 has the largest box in every entry (7.3 to 32.7 um by 77.2 to 119.6 um in entry 1), which agrees with its root net being the longest routed. The three row-2 trees are placed alike, and only entry 1's arrives late, so the route of that one net adds to the spread. Keeping each row's registers together at placement, or driving a row from two root buffers, would shorten these nets. Neither was tried, since either needs a new tile and top and a new clean build, which did not fit in this pass.
 * No layout picture was drawn from release-build-3's databases, for the reason given above.
 * The specification and the integration notes were not reread line by line. Their figures are the eleventh pass's, which this run reproduced.

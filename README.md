@@ -73,7 +73,7 @@ Closed so far:
 
 Open:
 
-- No target of the specification is open, and `signoff/pending` is empty. The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps).
+- No target of the specification is open, and `signoff/pending` is empty. The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). The skew inside a tile reads 80.9 ps at FF, where the specification sets no skew limit (its limits are taken at SS); a reader who applies 80 ps at every corner would find it exceeded by 0.9 ps (runs/twelfth-pass.rst).
 - The ECO on the routed database swaps cell flavours only; the repair that inserts cells stays off, since a new detailed-route session takes up every wired net again.
 
 `make handoff handoff-reports` in release-build-3's clone of c1cb5be wrote every view of both levels and both reports, and read each view back (handoff-8, every read-back check passed, 39 of 39 stages within bounds, fanout at most 24).
