@@ -2,7 +2,7 @@
 
 Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core. Traversal sends it one 176-bit job for each ray and base triangle. The block marches the ray through the triangle's height shell in 16 samples, picks the first sign change against the displaced surface, refines the crossing with two secant steps and returns a 64-bit result. Eight identical tiles (`sado_tile`) do the arithmetic, and the top (`sado_top`) holds 256 lattices in eight 256x64 banks, a 64-entry job queue in three 64x64 register files, the dispatcher, the lattice rotation and an AXI4-Lite register file on a divided clock. Both levels are hardened on ASAP7 for 909 ps (1.1 GHz) at the slow corner.
 
-![top-pass-21, routed and signed off (make pictures on its database), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
+![top-pass-21, routed and signed off (make pictures on its database, which release-build-3 rebuilt byte for byte), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
 Both levels end their whole sign-off runs in **SIGNOFF PASS**, from one `make signoff` on a clean checkout of c1cb5be (release-build-3, release 1.2): the tile (tile-pass-10's database, signoff-tile-12) and the top (top-pass-21's database, signoff-top-12), with setup +26.2 ps and hold +3.9 ps at the top, and DRC, LVS, IR drop (1.38%), electrical, clocks, equivalence, gate simulation, bench, coverage, mutants and the comparison with the recorded figures all passed. The same run passed the own checks: flat timing (setup and hold at SS and FF in both modes), the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), the stage timing, the register fanout, the four-state simulation and scan shift through every chain. In the same clone the floorplan checks, the workload on the routed netlists, the hand-off views with both reports and the release runs (`signoff run --release`) passed as well. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within 58%, and `signoff/pending` is empty: every target of the specification is met by this state. The databases are byte for byte those of tile-pass-10 and top-pass-21, built from 0669700, whose design, constraint and flow files c1cb5be keeps. The release note is doc/release.rst, and the details are in runs/twelfth-pass.rst and runs/eleventh-pass.rst.
 
