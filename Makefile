@@ -54,6 +54,10 @@ orfs:
 check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	RUN_LOG_NAME_STEM=check_floorplan CHECK_LEVEL=$(1) CHECK_ODB=$(BUILD_ROOT)/$(1)/$(2).odb \
 	CHECK_TILE_ODB=$(BUILD_ROOT)/tile/3_place.odb
+# Utilization alone on the routed databases, each tile counted with its routed cells
+check_utilization = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	RUN_LOG_NAME_STEM=check_utilization CHECK_LEVEL=$(1) CHECK_ODB=$(BUILD_ROOT)/$(1)/6_final.odb \
+	CHECK_TILE_ODB=$(BUILD_ROOT)/tile/6_final.odb CHECK_UTILIZATION_ONLY=1
 check_constraints = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_constraints.tcl \
 	RUN_LOG_NAME_STEM=check_constraints_$(3) CHECK_ODB=$(BUILD_ROOT)/$(1)/$(2).odb \
 	CHECK_SDC=$(PROJECT_ROOT)/constraints/$(1)_$(3).sdc
@@ -320,7 +324,8 @@ signoff:
 	exit $$status
 
 # Own checks
-# Flat timing across the hierarchy, clock insertion and skew, the tile's stage timing and its register fanout.
+# Flat timing across the hierarchy, clock insertion and skew, the tile's stage timing and its register fanout, the
+# reset assertion bounds, and utilization on the routed databases.
 # They read the routed databases unless TILE_ODB and TOP_ODB name others, and take the netlist and parasitics
 # that scripts/write_check_views.tcl writes from each into build/checks/views. Signoff's own layout/final.v and
 # parasitics/CORNER.spef can stand in through TILE_NETLIST, TOP_NETLIST and the *_SPEF_SS and *_SPEF_FF settings.
@@ -380,7 +385,8 @@ $(TILE_CHECK_VIEWS).v $(TILE_CHECK_VIEWS).spef &: $(TILE_ODB)
 $(TOP_CHECK_VIEWS).v $(TOP_CHECK_VIEWS).spef &: $(TOP_ODB)
 	@$(call check_views,$<,$(TOP_CHECK_VIEWS))
 
-.PHONY: check-flat-timing check-clock-tree check-stage-timing check-register-fanout check-own
+.PHONY: check-flat-timing check-clock-tree check-stage-timing check-register-fanout check-reset-assertion check-utilization
+.PHONY: check-own
 
 # Time the flat design in each corner and mode, one session each, and fail at the end if any failed
 check-flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF_SS) $(TILE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(BOUNDARY_SPEF)
@@ -420,7 +426,27 @@ check-register-fanout: $(TILE_NETLIST)
 	@$(check_env) sta -no_splash -exit scripts/check_register_fanout.tcl | tee $(CHECKS_DIR)/register_fanout.log \
 		| $(check_lines)
 
-check-own: check-flat-timing check-clock-tree check-stage-timing check-register-fanout
+# Time each reset's falling edge to the outputs that it forces low, through the synchronizers' clear arcs
+TILE_LIBERTY_SS ?= $(TILE_VIEWS_DIR)/sado_tile_slow.lib
+TILE_LIBERTY_FF ?= $(TILE_VIEWS_DIR)/sado_tile_fast.lib
+RESET_SDC ?= $(CHECK_CONSTRAINTS)/top_reset_assertion.sdc
+check-reset-assertion: $(TOP_NETLIST) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+		$(check_env) CHECK_CORNER=$$corner TILE_LIBERTY_SS=$(TILE_LIBERTY_SS) TILE_LIBERTY_FF=$(TILE_LIBERTY_FF) \
+		TOP_SDC=$(CHECK_CONSTRAINTS)/top_func.sdc RESET_SDC=$(RESET_SDC) \
+		sta -no_splash -exit scripts/check_reset_assertion.tcl | tee $(CHECKS_DIR)/reset_assertion_$$corner.log \
+		| $(check_lines) || status=1; \
+	done; \
+	exit $$status
+
+# Judge utilization by the specification's definition on the routed databases of both levels
+check-utilization:
+	$(call check_utilization,tile)
+	$(call check_utilization,top)
+
+check-own: check-flat-timing check-clock-tree check-stage-timing check-register-fanout check-reset-assertion check-utilization
 
 # Four-state simulation
 .PHONY: four-state

@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R3
      - The top's utilization gave about 14% by one definition and about 77% by the sign-off command's, in a 440 x 220 um outline.
      - high
-     - Utilization counts every standard cell of the block and the SRAMs over the top's core, which gave about 405 x 203 um for the planned cell count. Sized again from the first synthesis, the outline is 555.12 x 277.56 um.
+     - Utilization counts every standard cell of the block and the SRAMs over the top's core. The outline is 537.3 x 268.65 um (specification, section Sizes), and the placed top of top-pass-21 fills 52.5% of its core by that definition.
      - The floorplan check of ``make check-top`` on the placed top.
    * - R4
      - A fill row of a lattice is written into a bank while a lane loads that lattice, so the tile gets rows from two versions. A fill can also overtake a queued job.
@@ -47,7 +47,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - In shift mode chain data on the core reset synchronizer clears the divider, so the ``aclk`` chains get fewer clocks than the tester counts.
      - high
      - The synchronizers are out of the chains and pass the reset pin in ``test_mode``. The divider runs in ``test_mode``.
-     - The scan shift simulation (``make scan-shift``), with long runs of zeros. It has shifted the tile's chains on the routed tile. The top's eight chains, the ``aclk`` chain among them, shifted intact on a netlist of the top's global route with the tiles standing in as chain models; the top has no final netlist yet.
+     - The scan shift simulation (``make scan-shift``), with long runs of zeros. It shifts the tile's four chains on the routed tile netlist, and the top's eight chains, the ``aclk`` chain among them, on the routed top netlist, in which every tile stands in as a model of its chain lengths. Every chain of tile-pass-10 and top-pass-21 shifts intact.
    * - R8
      - Two evaluators need more read ports, collide in the resample unit and leave fills too few bank cycles.
      - medium
@@ -62,7 +62,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With 600 ps of insertion at the result registers, the output budget seemed not to cover insertion, clock-to-output and the path.
      - none
      - No change. The port budgets count from the mean clock arrival at the top's registers, so insertion cancels.
-     - The early sdc check at the top passes. The clocks check on the routed top has not run yet.
+     - The early sdc check at the top passes, and the routed top passes the sign-off command's clocks and timing checks.
    * - A
      - An asynchronous clear of the divider cut an ``aclk`` pulse short when ``rst_n`` fell.
      - high

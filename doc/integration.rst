@@ -34,6 +34,8 @@ Hand-off views
      - Extracted parasitics of the level's own nets. The kit has one set of extraction rules, so the three files have the same values. The top's file stops at the tiles' pins. Read the tile's file into each tile instance (``read_spef -path u_tileN``), and see Timing across the tile's edge for the nets between them.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - Constraints of the functional and the scan shift mode. They stand alone and name the register whose clock arrival the port budgets count from.
+   * - ``sado_top_reset_assertion.sdc``
+     - The bound of 600 ps from ``rst_n`` falling to ``job_ready`` and ``fill_ready``, to be read after ``sado_top_func.sdc``. The path runs through the reset synchronizer's clear arcs, so your timer must follow preset and clear arcs (in OpenSTA, set ``sta_preset_clear_arcs_enabled`` to 1 before linking).
    * - ``SHA256SUMS``
      - Checksums of the files above.
 
@@ -162,7 +164,7 @@ The delivered constraints are the project's constraints for each mode, with the 
      - 909 ps each way, against ``s_axi_aclk``
      - 4000 ps each way
    * - Exceptions
-     - no setup on the scan ports, no timing from ``s_axi_aresetn`` to the handshake outputs
+     - no setup on the scan ports, the falling edge of ``s_axi_aresetn`` bounded at 600 ps to the handshake outputs and its rising edge untimed there
      - none
 
 The core port budgets count from the clock arrival of one register of the top, the one nearest the mean arrival at both SS and FF. The delivered file names that register (``-reference_pin``), so at the chip level the budgets move with the block's tree. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output has a load of 4 fF.
@@ -187,7 +189,7 @@ The block has two resets, ``rst_n`` for the core and ``s_axi_aresetn`` for the A
 
 * At power-up, assert both resets and release ``s_axi_aresetn`` no earlier than the interface requires after ``rst_n``. Neither reset clears the other domain, and CONTROL has no other reset.
 * Reset traversal's job and result state together with ``rst_n``. The core reset discards every queued and in-flight job and every credit, so a traversal that keeps running would wait for results that never come.
-* Reset the AXI master together with ``s_axi_aresetn``. A transfer in progress is dropped without a response.
+* Reset the AXI master together with ``s_axi_aresetn``. No transfer in progress gets a response, although a write whose address and data have both been transferred still takes effect.
 * An AXI reset on its own is safe in mid-traffic. It returns the enables to all enabled and leaves job traffic, credits and counters alone.
 
 After a core reset, traversal grants its result credits with ``res_credit`` pulses, starting in the first cycle in which ``job_ready`` is high. Pulses before that cycle are lost, and a traversal that granted them early would run short of credits for good. Grant at least the depth derived in the specification, section Credit loop, and never more than ``CREDIT_DEPTH_MAX``. If STATUS or ERROR shows ``CREDIT_OVERFLOW``, traversal has returned more credits than it granted.
@@ -196,7 +198,7 @@ After a core reset, traversal grants its result credits with ``res_credit`` puls
 Lattice fills
 -------------
 
-The lattice banks are not reset, so you must fill every lattice before its first job after power-up. A core reset can also leave a lattice partly written. Refill every lattice that was being filled when ``rst_n`` fell.
+The lattice banks are not reset, so you must fill every lattice before its first job after power-up. A core reset can also leave a lattice partly written. Refill every lattice that had a beat accepted in the 36 cycles before ``rst_n`` fell. Under the fill rules the last row of a beat accepted in cycle f is written at the edge of cycle f + 35 at the latest (interface, section Fills).
 
 The fill rules are in the interface, section Fills. Traversal can keep them with a count of jobs in flight for each lattice index. It raises the count when a job is sent and lowers it when the job's result arrives, and it refills a lattice only while its count is zero. The block itself checks neither rule.
 

@@ -188,12 +188,12 @@ Top ports
      - in
      - 8
      - ``clk``
-     - Scan chain inputs.
+     - Scan chain inputs. In functional use any value is allowed.
    * - ``scan_out``
      - out
      - 8
      - ``clk``
-     - Scan chain outputs, low until the chains are stitched.
+     - Scan chain outputs. Until the flow stitches the chains, as in the RTL, ``scan_out[7]`` is ``scan_in[7]`` and the other bits are 0.
 
 The AXI port has no AxPROT signals.
 
@@ -393,7 +393,7 @@ A job transfer puts the job into the queue. The queue level counts a job from th
 
 ``job_valid`` and ``job_data`` go straight into registers and ``job_ready`` comes from a register, gated only by the core reset, so the top cannot yet see a transfer at the edge of cycle n when it sets ``job_ready`` for cycle n + 1. It counts cycle n as a transfer whenever ``job_ready`` was high. ``job_ready`` is therefore high in cycle n + 1 when the core is not in reset and the level after the edge of cycle n is below 64, where a cycle n with ``job_ready`` high and ``job_valid`` low adds one to the level. It falls in the cycle after the transfer that brings the level to 64, and it rises in the cycle after a dispatch from a full queue. While the level stays at 63 and you offer no job, ``job_ready`` is high in every second cycle. A steady stream of offers is accepted at one job a cycle until the queue is full.
 
-Only the job at the head of the queue can be dispatched. A job transferred into an empty queue reaches the head in the fourth cycle after its transfer, which is its earliest dispatch. Jobs are dispatched in the order in which they were accepted, and their results leave in the same order. A job without contention has its result on ``res_valid`` after the block latency B of the specification, section Block latency.
+Only the job at the head of the queue can be dispatched. A job reaches the head in the fourth cycle after its transfer or in the cycle after the dispatch of the job before it, whichever is later, and that is its earliest dispatch. Jobs are dispatched in the order in which they were accepted, and their results leave in the same order. A job without contention has its result on ``res_valid`` after the block latency B of the specification, section Block latency.
 
 
 Fills
@@ -407,7 +407,7 @@ Only the oldest beat is written. Its row 2q goes to bank 2q and its row 2q + 1 t
 
 * no lane reads that bank in cycle c,
 * no load of the beat's lattice reads any bank in cycle c, including a load whose first read is in cycle c,
-* the beat did not become the oldest in cycle c through its own transfer in cycle c - 2.
+* the beat was transferred in cycle c - 3 or earlier.
 
 Both rows of a beat can be written in one cycle. The next beat becomes the oldest in the cycle after the edge that writes the last row of the one before it, or in the second cycle after its own transfer if that is later. A beat transferred in cycle f into an empty buffer is therefore written at the edge of cycle f + 3 at the earliest.
 
@@ -417,6 +417,8 @@ You must follow two rules for every lattice:
 
 * All four beats of a lattice are accepted in cycles before the cycle in which a job that uses it is accepted.
 * A lattice is refilled only after every job that uses its old contents has left its result on ``res_data``.
+
+Under the two rules, the last row of a beat transferred in cycle f is written at the edge of cycle f + 35 at the latest. The rules keep every load of a beat's lattice out of the cycles in which the beat is held, so from cycle f on only the lanes hold back the rows of the oldest beat. A lane faces each bank every eight cycles and starts its loads at least 16 cycles apart, so it never reads one bank in both cycle c and cycle c + 8. Every bank is therefore free in at least one of any nine consecutive cycles. At most three beats are ahead of the new one. From cycle f on, each of the four is written within nine cycles of becoming the oldest, or of cycle f for the one that is the oldest then, which gives at most 4 x 9 cycles, from cycle f to cycle f + 35.
 
 The table gives the outcome wherever fills meet loads and queued jobs.
 
@@ -431,7 +433,7 @@ The table gives the outcome wherever fills meet loads and queued jobs.
    * - A fill row and a load meet on one bank.
      - Loads always go first. The row waits, and the load reads the old content.
    * - A row of lattice X waits while a load of X runs.
-     - The row is written at the earliest in the cycle after the load's last read, so the load sees the old lattice whole.
+     - The row is written at the earliest in the cycle after the load's last read.
    * - The oldest beat waits for a load of its lattice.
      - Every later beat waits with it, whatever its lattice.
    * - Two beats with the same ``fill_addr``.
@@ -595,7 +597,7 @@ A read address transfer takes place in one ``aclk`` cycle, which spans two ``clk
    * - Read of a counter
      - Includes every event of the sampling cycle and of earlier cycles, and none of later cycles.
    * - Read of STATUS or ERROR
-     - Returns the register as it stands at the end of the sampling cycle.
+     - Returns the register as it stands after the edge of the sampling cycle.
    * - Read of CONTROL
      - Returns the register as it stands after the edge of the read address transfer.
    * - Read data
@@ -652,16 +654,16 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
      - Reset to all enabled.
    * - AXI handshake state
      - Frozen with ``aclk`` and resumed afterwards.
-     - Cleared. A transfer in progress is dropped without a response.
+     - Cleared. A write whose address and data have both been transferred still takes effect, and no transfer in progress gets a response.
    * - ``job_ready``, ``fill_ready``
-     - Low as soon as ``rst_n`` falls.
+     - Low within 600 ps after ``rst_n`` falls.
      - Unchanged.
    * - ``res_valid``
      - Low from the first ``clk`` edge after ``rst_n`` falls.
      - Unchanged.
    * - AXI ready and valid outputs
      - Held, with ``s_axi_aclk`` stopped.
-     - Low from the assertion, also before ``aclk`` has run.
+     - Low within 600 ps after the assertion, also before ``aclk`` has run.
    * - ``aclk``, ``s_axi_aclk``
      - Finish the high phase and stay low from the third ``clk`` edge after ``rst_n`` falls.
      - Keep running.
@@ -669,14 +671,14 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
 Core reset
 ~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset as soon as ``rst_n`` falls. ``job_ready`` and ``fill_ready`` are gated with the synchronizer output and fall as soon as ``rst_n`` falls, so no job or fill beat is transferred during the core reset. ``res_valid`` is a register output that the synchronizer output clears, and it falls at the first ``clk`` edge after ``rst_n`` falls. The top's logic and the tiles, which take the reset through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result. Traversal is reset with the core and drops that transfer along with its own job state, and you may drop that result. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
+You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset without waiting for a ``clk`` edge. ``job_ready`` and ``fill_ready`` are gated with the synchronizer output and are low within 600 ps after ``rst_n`` falls, at SS and at FF. A job or fill beat can still be transferred at a ``clk`` edge within those 600 ps, and it is then discarded by the reset like any queued one. No transfer is taken at a later edge of the core reset. ``res_valid`` is a register output that the synchronizer output clears, and it falls at the first ``clk`` edge after ``rst_n`` falls. The top's logic and the tiles, which take the reset through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result. Traversal is reset with the core and drops that transfer along with its own job state, and you may drop that result. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
 
-After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns a value sampled around the start of the reset, and whether its counters are already cleared is not defined.
+After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns the value that section Register access timing gives, except that a counter can read 0.
 
 AXI reset
 ~~~~~~~~~
 
-You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn``. The AXI registers are cleared at the third ``aclk`` edge with ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the third ``aclk`` edge after it rises. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready.
+You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn``, within 600 ps after it falls at SS and at FF. The AXI registers are cleared at the third ``aclk`` edge with ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the third ``aclk`` edge after it rises. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready. The dispatcher uses the reset enables from the ``clk`` cycle that starts one ``clk`` edge after the ``aclk`` edge that clears them, as for a write of CONTROL.
 
 Both resets
 ~~~~~~~~~~~

@@ -187,7 +187,7 @@ It picks the next free enabled tile in round-robin order after the tile it chose
 Lattice rotation
 ~~~~~~~~~~~~~~~~
 
-Each tile t has its own 64-bit lane. In cycle n, lane t reads bank (n + t) mod 8. At any cycle each bank therefore serves at most one lane, and up to eight loads can run at once without conflict. A load reads the eight rows of the head's lattice in eight consecutive cycles, starting with the bank its lane faces. A barrel rotation of the eight bank outputs puts each row on its lane together with its row number. The first row reaches the tile in the same cycle as the job word. At full rate four loads run at once and leave half of the bank cycles free for fills.
+Each tile t has its own 64-bit lane. In cycle n, lane t reads bank (n + t) mod 8, where n counts ``clk`` cycles from 0 in the cycle that begins at the third ``clk`` edge after ``rst_n`` rises. At any cycle each bank therefore serves at most one lane, and up to eight loads can run at once without conflict. A load reads the eight rows of the head's lattice in eight consecutive cycles, starting with the bank its lane faces. A barrel rotation of the eight bank outputs puts each row on its lane together with its row number. The first row reaches the tile in the same cycle as the job word. At full rate four loads run at once and leave half of the bank cycles free for fills.
 
 Job bus, lanes and result chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,11 +256,11 @@ The divider is a plain flop that toggles while the signal ``divider_run`` is hig
 Resets
 ~~~~~~
 
-``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. ``job_ready`` and ``fill_ready`` are their ready registers gated with the synchronizer output, so they fall as soon as ``rst_n`` falls, and no transfer is taken while the logic behind the port is in reset. The ``res_valid`` register is cleared by the synchronizer output itself and falls at the first ``clk`` edge after ``rst_n`` falls. It has no gate after it, because a gate there would carry the synchronizer's output from the southwest corner to the east edge within the output budget. Datapath registers have no reset.
+``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. ``job_ready`` and ``fill_ready`` are their ready registers gated with the synchronizer output, so they fall within 600 ps of ``rst_n`` through the synchronizer flops' clear arcs, and no transfer is taken while the logic behind the port is in reset. The sign-off command does not time through clear arcs, so ``make check-reset-assertion`` holds that bound at SS and FF on the routed top. The bound stands in a constraints file of its own, which the hand-off delivers as ``sado_top_reset_assertion.sdc``. The ``res_valid`` register is cleared by the synchronizer output itself and falls at the first ``clk`` edge after ``rst_n`` falls. It has no gate after it, because a gate there would carry the synchronizer's output from the southwest corner to the east edge within the output budget. Datapath registers have no reset.
 
 The core reset stops ``aclk`` and leaves the AXI domain alone. The AXI port then freezes with its state intact and completes a transfer in progress after the core reset ends.
 
-The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. The constraints take no timing from ``s_axi_aresetn`` to these outputs. The pin lowers them without a clock, and when it rises the handshake registers are clear and stay clear for two more ``aclk`` cycles, so its rising edge never reaches an output. The assertion ``handshake_clear_at_release`` in the AXI slave checks this in every bench run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
+The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. The pin lowers them without a clock, and the functional constraints bound that falling edge at 600 ps inside the block. When it rises the handshake registers are clear and stay clear for two more ``aclk`` cycles, so its rising edge never reaches an output, and the constraints take no timing from it. The assertion ``handshake_clear_at_release`` in the AXI slave checks this in every bench run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
 
 What each reset clears, and its minimum length, are in the interface document, section Resets.
 
@@ -356,7 +356,7 @@ Every branch is then delayed to one balance point with a chain of BUFx4f buffers
 
 The tile's insertion counts at its share of the top's estimate. Routed, the top's branches arrive 1.2 times as late (late arrival over the tree stage's midway estimate) at the tile clock pins and at the top's registers alike, while the tile's insertion comes from its own view and does not grow. In top-pass-18 the tile clock pins went from 245.2 ps to 293.6 ps and the hub from 454.7 ps to 546.7 ps, and the tiles' flops lay 206.7 ps after their pins, against 209.5 ps in the view. Balanced to the full insertion, the top's registers came 46.4 ps after the tiles' flops. The tree stage therefore adds the tile's insertion divided by 1.2 (``CLOCK_ROUTED_GROWTH``). Each SRAM clock pin (25 fF) has a BUFx12f leaf of its own, because a BUFx4f there took 67 ps routed and put lattice bank 7's clock at 614.5 ps.
 
-The divider is clocked from a tap beside the clock pin, delayed so that the mean arrival at the ``aclk`` flops meets the balance point. ``s_axi_aclk`` is driven from a buffer next to its port, delayed to the mean arrival at the ``aclk`` flops, because the AXI budgets count from that port.
+The divider stays beside its logic at the hub's southwest corner and is clocked from a tap on the output of the trunk buffer ``clock_trunk_2`` (``CLOCK_DIVIDER_TAP``), about 240 um along the trunk. From the tap the clock runs about 221 um back to the divider through a repeater halfway and a leaf buffer beside the divider, which keep its slew within the limit. A delay chain at the tap makes the mean arrival at the ``aclk`` flops meet the balance point. Because the path to the divider crosses trunk wire as the paths to the ``clk`` registers do, ``aclk`` keeps its place against ``clk`` from SS to FF, where a chain of delay cells alone would not. ``s_axi_aclk`` is driven from a buffer next to its port, delayed to the mean arrival at the ``aclk`` flops, because the AXI budgets count from that port.
 
 Insertion
 ^^^^^^^^^
@@ -450,10 +450,10 @@ The top routes signals on M1 to M7, and M8 and M9 carry its power grid. The stat
      - 1.6 um every 5.4 um, 1.1 um apart
      - Spreads the current to the feed points. The supply pins are on M9.
    * - SRAM straps
-     - M5 every 1.08 um, M6 every 1.08 um over a queue macro and 2.16 um over a bank, M7 every 2.7 um
+     - M5 every 1.08 um, M6 every 2.16 um, M7 every 2.7 um
      - From each SRAM's M4 supply pins up to M8
 
-An SRAM's supply pins run east-west across the whole macro, so every M5 strap over it crosses every pin of its rail. The core grid alone crossed an 8.36 um queue macro with one or two M5 straps and at most one M7 strap of each rail. The banks get M6 at half the queue's density, because the wires from the dispatch lane to tile 0 cross the east bank column on M6. The hub's SRAMs draw about three times the tiles' current per area, so M8 and M9 are as dense as the 1.0 um spacing of wide metal on those layers allows.
+An SRAM's supply pins run east-west across the whole macro, so every M5 strap over it crosses every pin of its rail. The core grid alone crossed an 8.36 um queue macro with one or two M5 straps and at most one M7 strap of each rail. M6 runs every 2.16 um over every SRAM, because the wires from the dispatch lane to tile 0 cross the east bank column on M6, the only free horizontal layer over a bank, and because a denser M6 over the queue macros leaves the detailed router too little room for the signals above them. The queue macros draw less than half a bank's power, which that pitch carries within the drop limit. The hub's SRAMs draw about three times the tiles' current per area, so M8 and M9 are as dense as the 1.0 um spacing of wide metal on those layers allows.
 
 The top is fed from bumps 50 um apart on each rail, the VDD and VSS arrays offset by 25 um in both directions, each with a 16 um pad. The arrays start with VDD half a pad inside the southwest corner, so that each rail has a column of bumps over the hub. A pad feeds the grid at three points 6 um apart on each M9 strap of its rail that it covers. The script ``scripts/feed_points.tcl`` writes these points into the top's sign-off configuration from a floorplan database, and you must run it again whenever the outline or the M9 straps change:
 
@@ -463,7 +463,7 @@ The top is fed from bumps 50 um apart on each rail, the VDD and VSS arrays offse
 
 The sign-off command takes each SRAM's power from its Liberty view and adds the specification's figure to it, which gave 4.6 mW per bank and 6.7 mW per queue macro in signoff-top-1. Its drop is therefore higher than the specification's case of 1.5 mW per bank and 0.6 mW per queue macro.
 
-On the placed database of run top-grt-13, with the feed points above and the instance powers of signoff-top-1, OpenROAD's static analysis gives the drops below. They are estimates, because the layout is not routed and the SRAMs' power is only what their Liberty views and the specification state.
+On the placed database of run top-grt-13, with the feed points above and the instance powers of signoff-top-1, OpenROAD's static analysis gives the drops below. That database had M6 every 1.08 um over the queue macros and otherwise the grid in the table above. They are estimates, because the layout is not routed and the SRAMs' power is only what their Liberty views and the specification state.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ Budgets
    * - Latency
      - Tile latency L at most 88 cycles and block latency B at most 108 cycles, each one fixed number for every job.
    * - Throughput
-     - 8 jobs per 16 cycles at full rate, and at least 7 per 16 on the workload, which fills a lattice every eight jobs.
+     - 8 jobs per 16 cycles at full rate, and at least 7 per 16 on the workload, which fills a lattice every eight jobs. The workload figure is measured with a job offered in every cycle, each lattice's four beats offered ahead of its eight jobs, and at least the credit depth of section Credit loop.
 
 Credit loop
 ~~~~~~~~~~~

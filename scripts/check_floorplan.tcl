@@ -50,9 +50,12 @@ if { $level eq "tile" } {
 }
 
 # Sum cell and macro areas
+# Tap cells count as cells at both levels, as in the sign-off command's placement figures. Filler and decap cells
+# (class CORE SPACER), which the routed databases hold, do not.
 set core [$block getCoreArea]
 set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -61,8 +64,11 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
     lappend macros $inst
-  } elseif { [$master isCore] } {
+  } elseif { [$master isCore] && [$master getType] ne "CORE_SPACER" } {
     set cell_area [expr { $cell_area + $area }]
+    if { [$master getType] eq "CORE_WELLTAP" } {
+      set tap_area [expr { $tap_area + $area }]
+    }
   }
 }
 
@@ -71,7 +77,7 @@ foreach inst [$block getInsts] {
 if { $level eq "tile" } {
   set utilization [expr { 100.0 * $cell_area / $core_area }]
   result [expr { $utilization <= $utilization_max }] \
-    [format "utilization %.1f%% (cells %.0f um2 over core %.0f um2), at most %.0f%%" \
+    [format "utilization %.2f%% (cells %.0f um2 over core %.0f um2), at most %.0f%%" \
       $utilization $cell_area $core_area $utilization_max]
 } else {
   set tile_db [odb::dbDatabase_create]
@@ -79,7 +85,7 @@ if { $level eq "tile" } {
   set tile_cell_area 0.0
   foreach inst [[[$tile_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
-    if { [$master isCore] } {
+    if { [$master isCore] && [$master getType] ne "CORE_SPACER" } {
       set tile_cell_area [expr { $tile_cell_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
     }
   }
@@ -96,10 +102,21 @@ if { $level eq "tile" } {
   set all_cells [expr { $cell_area + $tile_count * $tile_cell_area + $sram_area }]
   set utilization [expr { 100.0 * $all_cells / $core_area }]
   result [expr { $utilization <= $utilization_max }] \
-    [format "utilization %.1f%% (top cells %.0f, %d tiles of %.0f, SRAMs %.0f um2 over core %.0f um2), at most %.0f%%" \
+    [format "utilization %.2f%% (top cells %.0f, %d tiles of %.0f, SRAMs %.0f um2 over core %.0f um2), at most %.0f%%" \
       $utilization $cell_area $tile_count $tile_cell_area $sram_area $core_area $utilization_max]
   puts [format "INFO utilization with tile outlines as macros %.1f%%" \
     [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
+}
+puts [format "INFO tap cells %.0f um2 of the level's own cells" $tap_area]
+
+# Stop after utilization on a routed database, whose other figures the sign-off command judges
+if { [info exists ::env(CHECK_UTILIZATION_ONLY)] && $::env(CHECK_UTILIZATION_ONLY) } {
+  if { $failures } {
+    puts "check_floorplan: utilization check failed"
+    exit 1
+  }
+  puts "check_floorplan: utilization check passed"
+  exit
 }
 
 # Check pin sides and layers

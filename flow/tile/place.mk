@@ -1,7 +1,6 @@
 # Tile placement settings
 
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Repair slew and capacitance with margins, for the rise from estimated to extracted parasitics

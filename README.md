@@ -28,7 +28,7 @@ Both levels end their whole sign-off runs in **SIGNOFF PASS**, from one `make si
 | static IR drop | 0.5% tile, 1.5% top | tile 0.138% on VDD, 0.168% on VSS (sign-off); top-pass-21: VDD 1.30% (at clock_leaf_queue_5), VSS 1.38% (sign-off) | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
 | DRC, LVS | clean | tile-pass-10: DRC and LVS PASS; top-pass-21: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
 | electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-10: PASS; top-pass-21: PASS, worst slew 289.1 ps at SS against 320 ps | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
-| scan | full scan, clock gating | tile-pass-10: 4 chains of 2,099 flops shifted intact on the routed netlist (2,739 shifts checked on each); top-pass-21 with tile-pass-10's routed netlist: all 8 chains (73 to 10,495 flops) shifted intact | the scan shift check in release-build-3, c1cb5be (first in scan-shift-11 at 0669700) |
+| scan | full scan, clock gating | tile-pass-10: 4 chains of 2,099 flops shifted intact on the routed tile netlist (2,739 shifts checked on each); top-pass-21: all 8 chains (73 to 10,495 flops) shifted intact on the routed top netlist, in which every tile stands in as a model of its four chains of 2,099 flops | the scan shift check in release-build-3, c1cb5be (first in scan-shift-11 at 0669700) |
 | mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-12 and signoff-top-12 in release-build-3, c1cb5be; formal-1 for mutant 25 |
 
 ## Using the repository
@@ -66,7 +66,7 @@ Closed so far:
 - The tile's utilization now meets the specification (runs/eleventh-pass.rst): the tree stage repairs hold to 8 ps in place of 15 ps, the global route repairs setup to 10 ps and hold once more on its own, and the routed tile's stage slows the hold paths that its clock swaps shorten by slower flavours (390 registers from LVT to RVT). The final cells fill 57.56% of the core (57.94% with the tap cells).
 - The skew inside each tile meets the specification, by 0.5 ps: the routed tile's stage slows the clock gates whose registers come early (54 cells to slower flavours, 99.3 ps to 79.4 ps), and the flat check reads 79.4 to 79.5 ps in the top. The latest registers are one lattice row's, whose root net is the longest of the 24 rows' (103.2 um against a median of 44.4 um, 70.0 um of it on M4; runs/eleventh-pass.rst).
 - The block's clock insertion (574.8 ps) and skew (91.0 ps) meet the specification.
-- Flat timing across the hierarchy passes at SS and FF in both modes; all 8 top scan chains and the tile's 4 shift intact on the routed netlists; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
+- Flat timing across the hierarchy passes at SS and FF in both modes; the tile's 4 scan chains shift intact on the routed tile netlist, and the top's 8 on the routed top netlist with every tile standing in as a model of its chain lengths; the routed top with the routed tiles runs the workload at 81 cycles and 8.00 jobs per 16 cycles.
 - Release 1.1 (0669700) was built once by `make signoff` from a clean checkout (release-build-2): the databases of both levels byte for byte those of tile-pass-10 and top-pass-21, every own check passed, the tile SIGNOFF PASS, and the top SIGNOFF FAIL on its record check alone, since the figures in runs/signoff.csv at that commit were still top-pass-20's (setup 80.1 ps recorded, 26.2 ps measured). At 8104971, whose design and flow files are the same, the sign-off command on those databases passed at both levels with the records compared (28 and 30 checks). The release runs (`signoff run --release`, tile-release-3 and top-release-3) passed as well.
 - Release 1.0 (9b6efaa) was rebuilt once by `make signoff` from a clean checkout (release-build-1): both levels SIGNOFF PASS, the rebuilt databases byte for byte those of the release.
 - `bash .ci/run` on a clean clone of 2f5f8bd (release 1.2's records), with only the system PATH and an empty HOME folder, passed every step and exited with status 0 in about 14 minutes on eight cores (ci-2f5f8bd); it installs pytest from the distribution where the system Python refuses pip.
