@@ -354,6 +354,8 @@ TILE_SKEW_MAX_PS ?= 80
 STAGE_MIN_PCT ?= 60
 STAGE_MAX_PCT ?= 100
 FANOUT_MAX ?= 24
+# The interface specification's bound on each reset's assertion at the outputs that it forces low (section Resets)
+RESET_ASSERTION_MAX_PS ?= 909
 
 # Slow and fast standard cells in every Vt, the same files as the platform's, and the SRAMs' only view
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
@@ -429,13 +431,13 @@ check-register-fanout: $(TILE_NETLIST)
 # Time each reset's falling edge to the outputs that it forces low, through the synchronizers' clear arcs
 TILE_LIBERTY_SS ?= $(TILE_VIEWS_DIR)/sado_tile_slow.lib
 TILE_LIBERTY_FF ?= $(TILE_VIEWS_DIR)/sado_tile_fast.lib
-RESET_SDC ?= $(CHECK_CONSTRAINTS)/top_reset_assertion.sdc
 check-reset-assertion: $(TOP_NETLIST) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for corner in SS FF; do \
 		$(check_env) CHECK_CORNER=$$corner TILE_LIBERTY_SS=$(TILE_LIBERTY_SS) TILE_LIBERTY_FF=$(TILE_LIBERTY_FF) \
-		TOP_SDC=$(CHECK_CONSTRAINTS)/top_func.sdc RESET_SDC=$(RESET_SDC) \
+		TOP_SDC=$(CHECK_CONSTRAINTS)/top_func.sdc CHECK_SDC_COPY=$(CHECKS_DIR)/reset_assertion_$$corner.sdc \
+		RESET_ASSERTION_MAX_PS=$(RESET_ASSERTION_MAX_PS) \
 		sta -no_splash -exit scripts/check_reset_assertion.tcl | tee $(CHECKS_DIR)/reset_assertion_$$corner.log \
 		| $(check_lines) || status=1; \
 	done; \

@@ -52,19 +52,13 @@ set_input_delay -clock s_axi_aclk -min 0 $axi_inputs
 set_output_delay -clock s_axi_aclk -max 909 $axi_outputs
 set_output_delay -clock s_axi_aclk -min 0 $axi_outputs
 
-# Bound the AXI reset's assertion at the handshake outputs
-# s_axi_aresetn forces each of them low through one AND gate, without a clock. The timer adds both port budgets to a
-# path delay bound, so the bound is 909 ps in, 600 ps inside the block (interface specification, section Resets) and
-# 909 ps out. A minimum delay means nothing for a pin that only forces the outputs low, so hold is cut.
-set axi_handshake [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
-set_max_delay -ignore_clock_latency [expr {909 + 600 + 909}] -fall_from [get_ports s_axi_aresetn] -to $axi_handshake
-set_false_path -hold -fall_from [get_ports s_axi_aresetn] -to $axi_handshake
-
-# Take no timing from the AXI reset's release to the handshake outputs
-# When the pin rises, the handshake registers are still clear and stay clear for two more aclk cycles (assertion
-# handshake_clear_at_release in the AXI slave), so the rising edge never reaches these outputs. Timed as a path, it
-# would have no time at all: 909 ps in and 909 ps out of 1818 ps.
-set_false_path -rise_from [get_ports s_axi_aresetn] -to $axi_handshake
+# Take no timing from the AXI reset pin to the handshake outputs
+# The pin only ever forces them low, without a clock. When it rises, the handshake registers are still clear and
+# stay clear for two more aclk cycles (assertion handshake_clear_at_release in the AXI slave), so its rising edge
+# never reaches these outputs. Timed as a path, it would have no time at all: 909 ps in and 909 ps out of 1818 ps.
+# Its falling edge is bounded pin to pin by the reset assertion check (make check-reset-assertion) instead, because a
+# path delay bound from this port counts the s_axi_aclk port's clock arrival (511 ps at SS) into the path.
+set_false_path -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 
 # Take no setup timing on the scan data ports in this mode
 # With scan_en held low no flop takes its scan input, so scan_in and scan_out carry no functional data here.

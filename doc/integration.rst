@@ -34,8 +34,6 @@ Hand-off views
      - Extracted parasitics of the level's own nets. The kit has one set of extraction rules, so the three files have the same values. The top's file stops at the tiles' pins. Read the tile's file into each tile instance (``read_spef -path u_tileN``), and see Timing across the tile's edge for the nets between them.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - Constraints of the functional and the scan shift mode. They stand alone and name the register whose clock arrival the port budgets count from.
-   * - ``sado_top_reset_assertion.sdc``
-     - The bound of 600 ps from ``rst_n`` falling to ``job_ready`` and ``fill_ready``, to be read after ``sado_top_func.sdc``. The path runs through the reset synchronizer's clear arcs, so your timer must follow preset and clear arcs (in OpenSTA, set ``sta_preset_clear_arcs_enabled`` to 1 before linking).
    * - ``SHA256SUMS``
      - Checksums of the files above.
 
@@ -164,7 +162,7 @@ The delivered constraints are the project's constraints for each mode, with the 
      - 909 ps each way, against ``s_axi_aclk``
      - 4000 ps each way
    * - Exceptions
-     - no setup on the scan ports, the falling edge of ``s_axi_aresetn`` bounded at 600 ps to the handshake outputs and its rising edge untimed there
+     - no setup on the scan ports, no timing from ``s_axi_aresetn`` to the handshake outputs (the project's reset assertion check holds the falling edge to 909 ps)
      - none
 
 The core port budgets count from the clock arrival of one register of the top, the one nearest the mean arrival at both SS and FF. The delivered file names that register (``-reference_pin``), so at the chip level the budgets move with the block's tree. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output has a load of 4 fF.
@@ -185,7 +183,7 @@ The static drop limit of 2% per rail is shared between the levels, since their d
 Reset sequencing
 ----------------
 
-The block has two resets, ``rst_n`` for the core and ``s_axi_aresetn`` for the AXI domain. Their minimum lengths and what each clears are in the interface, section Resets. Follow these rules in the chip:
+The block has two resets, ``rst_n`` for the core and ``s_axi_aresetn`` for the AXI domain. Their minimum lengths and what each clears are in the interface, section Resets. Each reset forces its ready outputs low within 909 ps of its falling edge, from pin to pin at SS and FF. The path from ``rst_n`` runs through the reset synchronizer's clear arcs, which a timer follows only when asked (in OpenSTA, set ``sta_preset_clear_arcs_enabled`` to 1 before linking), and the delivered constraints take no timing from ``s_axi_aresetn`` to the handshake outputs, so budget your reset tree with that figure. Follow these rules in the chip:
 
 * At power-up, assert both resets and release ``s_axi_aresetn`` no earlier than the interface requires after ``rst_n``. Neither reset clears the other domain, and CONTROL has no other reset.
 * Reset traversal's job and result state together with ``rst_n``. The core reset discards every queued and in-flight job and every credit, so a traversal that keeps running would wait for results that never come.

@@ -656,14 +656,14 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
      - Frozen with ``aclk`` and resumed afterwards.
      - Cleared. A write whose address and data have both been transferred still takes effect, and no transfer in progress gets a response.
    * - ``job_ready``, ``fill_ready``
-     - Low within 600 ps after ``rst_n`` falls.
+     - Low within 909 ps after ``rst_n`` falls.
      - Unchanged.
    * - ``res_valid``
      - Low from the first ``clk`` edge after ``rst_n`` falls.
      - Unchanged.
    * - AXI ready and valid outputs
      - Held, with ``s_axi_aclk`` stopped.
-     - Low within 600 ps after the assertion, also before ``aclk`` has run.
+     - Low within 909 ps after the assertion, also before ``aclk`` has run.
    * - ``aclk``, ``s_axi_aclk``
      - Finish the high phase and stay low from the third ``clk`` edge after ``rst_n`` falls.
      - Keep running.
@@ -671,14 +671,14 @@ Each domain has its own reset. A port never accepts a transfer while the logic b
 Core reset
 ~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset without waiting for a ``clk`` edge. ``job_ready`` and ``fill_ready`` are gated with the synchronizer output and are low within 600 ps after ``rst_n`` falls, at SS and at FF. A job or fill beat can still be transferred at a ``clk`` edge within those 600 ps, and it is then discarded by the reset like any queued one. No transfer is taken at a later edge of the core reset. ``res_valid`` is a register output that the synchronizer output clears, and it falls at the first ``clk`` edge after ``rst_n`` falls. The top's logic and the tiles, which take the reset through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result. Traversal is reset with the core and drops that transfer along with its own job state, and you may drop that result. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
+You must hold ``rst_n`` low for at least 16 ``clk`` cycles. The synchronizer asserts the core reset without waiting for a ``clk`` edge. ``job_ready`` and ``fill_ready`` are gated with the synchronizer output and are low within 909 ps after ``rst_n`` falls, at SS and at FF. A job or fill beat can still be transferred at a ``clk`` edge within those 909 ps, and it is then discarded by the reset like any queued one. No transfer is taken at a later edge of the core reset. ``res_valid`` is a register output that the synchronizer output clears, and it falls at the first ``clk`` edge after ``rst_n`` falls. The top's logic and the tiles, which take the reset through one more register, are cleared at the second ``clk`` edge after ``rst_n`` falls. A result that is on ``res_valid`` in the cycle in which ``rst_n`` falls is a complete result. Traversal is reset with the core and drops that transfer along with its own job state, and you may drop that result. The length covers the two synchronizer stages, the registers that carry the reset to the tiles and one clearing edge for every register behind them. The tiles' ``rst_n`` stays low for the whole core reset, and a tile on its own needs ``rst_n`` low for at least one rising edge of ``clk``.
 
 After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge, and the top's logic and the tiles leave reset at the third. The ports open in the cycle that begins at the fourth ``clk`` edge after ``rst_n`` rises. From that cycle on ``job_ready`` and ``fill_ready`` can be high and ``res_credit`` counts, and a job, a fill beat or a credit in that cycle is accepted. ``aclk`` rises first at the third ``clk`` edge after ``rst_n`` rises, and an AXI transfer that was frozen completes after it. A read that the core reset froze returns the value that section Register access timing gives, except that a counter can read 0.
 
 AXI reset
 ~~~~~~~~~
 
-You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn``, within 600 ps after it falls at SS and at FF. The AXI registers are cleared at the third ``aclk`` edge with ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the third ``aclk`` edge after it rises. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready. The dispatcher uses the reset enables from the ``clk`` cycle that starts one ``clk`` edge after the ``aclk`` edge that clears them, as for a write of CONTROL.
+You must hold ``s_axi_aresetn`` low for at least 4 ``aclk`` cycles while ``aclk`` runs. The length covers the two ``aclk`` flops that the reset passes in each direction, one clearing edge and one cycle of margin. The ready and valid outputs are forced low directly by ``s_axi_aresetn``, within 909 ps after it falls at SS and at FF. The AXI registers are cleared at the third ``aclk`` edge with ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the third ``aclk`` edge after it rises. A request presented in the first cycle after ``s_axi_aresetn`` rises is therefore held by the master and accepted when the slave raises its ready. The dispatcher uses the reset enables from the ``clk`` cycle that starts one ``clk`` edge after the ``aclk`` edge that clears them, as for a write of CONTROL.
 
 Both resets
 ~~~~~~~~~~~

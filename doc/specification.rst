@@ -256,11 +256,11 @@ The divider is a plain flop that toggles while the signal ``divider_run`` is hig
 Resets
 ~~~~~~
 
-``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. ``job_ready`` and ``fill_ready`` are their ready registers gated with the synchronizer output, so they fall within 600 ps of ``rst_n`` through the synchronizer flops' clear arcs, and no transfer is taken while the logic behind the port is in reset. The sign-off command does not time through clear arcs, so ``make check-reset-assertion`` holds that bound at SS and FF on the routed top. The bound stands in a constraints file of its own, which the hand-off delivers as ``sado_top_reset_assertion.sdc``. The ``res_valid`` register is cleared by the synchronizer output itself and falls at the first ``clk`` edge after ``rst_n`` falls. It has no gate after it, because a gate there would carry the synchronizer's output from the southwest corner to the east edge within the output budget. Datapath registers have no reset.
+``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI domain. Both are active low. The core reset synchronizer asserts asynchronously and releases on ``clk``. It is built from asynchronous-clear flops, and a ``test_mode`` multiplexer passes ``rst_n`` straight from its pin. Behind the synchronizers every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. The top's own logic and each tile take the core reset through one more ``clk`` register of their own. ``job_ready`` and ``fill_ready`` are their ready registers gated with the synchronizer output, so they fall within 909 ps of ``rst_n`` through the synchronizer flops' clear arcs, and no transfer is taken while the logic behind the port is in reset. The sign-off command does not time through clear arcs, so ``make check-reset-assertion`` holds that bound from pin to pin at SS and FF on the routed top. The ``res_valid`` register is cleared by the synchronizer output itself and falls at the first ``clk`` edge after ``rst_n`` falls. It has no gate after it, because a gate there would carry the synchronizer's output from the southwest corner to the east edge within the output budget. Datapath registers have no reset.
 
 The core reset stops ``aclk`` and leaves the AXI domain alone. The AXI port then freezes with its state intact and completes a transfer in progress after the core reset ends.
 
-The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. The pin lowers them without a clock, and the functional constraints bound that falling edge at 600 ps inside the block. When it rises the handshake registers are clear and stay clear for two more ``aclk`` cycles, so its rising edge never reaches an output, and the constraints take no timing from it. The assertion ``handshake_clear_at_release`` in the AXI slave checks this in every bench run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
+The AXI register reset is synchronous in both directions on ``aclk``. ``s_axi_aresetn`` passes two plain ``aclk`` flops before it reaches the enables and the handshake state, so an enable flop never changes near an ``aclk`` edge. An AXI reset that reached the enables asynchronously in mid-traffic could change an enable flop close to a clock edge and send a metastable value into the dispatcher. The ready and valid outputs of the slave are forced low directly by ``s_axi_aresetn``, which holds them low also before ``aclk`` has ever run. The constraints take no timing from ``s_axi_aresetn`` to these outputs. The pin lowers them without a clock, and ``make check-reset-assertion`` holds that falling edge to 909 ps from pin to pin at SS and FF, because a path delay bound from this port would count the ``s_axi_aclk`` port's clock arrival into the path. When the pin rises the handshake registers are clear and stay clear for two more ``aclk`` cycles, so its rising edge never reaches an output. The assertion ``handshake_clear_at_release`` in the AXI slave checks this in every bench run. Because the enables reset to all enabled, an AXI reset never stalls job traffic.
 
 What each reset clears, and its minimum length, are in the interface document, section Resets.
 
@@ -350,7 +350,7 @@ Clock tree
 
 ``clk`` enters at the southwest corner. A trunk of BUFx12f buffers (SLVT), one every 120 um, runs east along the south edge, north along the east side of the hub to the central channel and east along the channel to the middle of the tile array. There it splits into a binary tree. Two buffers at the middle drive the wires to the middles of the west and east halves of the array, and two buffers there drive the wires to the tile columns, where a tap buffer on the column's centre line drives the clock pins of the column's north and south tile. The wires double back along the channel, so that every tile clock pin is the same number of buffers and the same length of wire away from the clock pin.
 
-The top's own registers take their clock from the same point in the middle of the array. One branch runs back west along the channel to a tap at the hub's east side, and one runs east to a tap in the east strip. Registers that are placed among the tiles hang on a tap on the branch of the column nearest to them. The tree builder makes a tree below each tap. Each clock gate is fed from the end of the hub's branch through a tap of its own and a buffer beside the gate, and drives a tree of its own, whose registers hang in groups of at most four within 10 um on leaf buffers of their own. Hung on the hub's tree instead, lane 1's gate shared a leaf buffer and 55.7 fF of wire with three other gates, and its registers arrived 71.4 ps after lane 0's on average once routed. The SRAMs hang in three clusters (each column of lattice banks, and the job queue) at the end of the hub's branch. Because the tiles and the top's registers share the trunk up to the middle of the array, an error in the estimate of that trunk moves every sink alike.
+The top's own registers take their clock from the same point in the middle of the array. One branch runs back west along the channel to a tap at the hub's east side, and one runs east to a tap in the east strip. Registers that are placed among the tiles hang on a tap on the branch of the column nearest to them. The tree builder makes a tree below each tap. Each clock gate is fed from the end of the hub's branch through a tap of its own and a buffer beside the gate, and drives a tree of its own, whose registers hang in groups of at most four within 10 um on leaf buffers of their own. Hung on the hub's tree instead, lane 1's gate shared a leaf buffer and 55.7 fF of wire with three other gates, and its registers arrived 71.4 ps after lane 0's on average once routed. The two flops of the core reset synchronizer are fed the same way, each from a buffer beside it, because they are port registers and must arrive with the other port registers. On the hub's tree they shared a leaf buffer that hung on a long wire, and arrived 50.0 ps after the port registers' mean at SS, against a limit of 45.5 ps. The SRAMs hang in three clusters (each column of lattice banks, and the job queue) at the end of the hub's branch. Because the tiles and the top's registers share the trunk up to the middle of the array, an error in the estimate of that trunk moves every sink alike.
 
 Every branch is then delayed to one balance point with a chain of BUFx4f buffers (SLVT) at its tap. The balance point is the arrival at the tile clock pins plus the midpoint of the tile's own insertion, which the tree stage reads from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's slow Liberty view. That view must come from a session with the slow corner alone, because with several corners loaded a view takes the wrong corner's figures.
 
@@ -501,7 +501,7 @@ Budgets
    * - Cells
      - 26,000 per tile and 15,000 in the top's own logic, as estimates. The limits are twice these.
    * - Utilization
-     - 58% in the tile, as cells over core. 54% at the top, as every standard cell of the block, tiles included, plus the SRAMs, over the top's core. The sign-off command's figure at the top counts each tile's bounding box, so a project script measures both.
+     - 58% in the tile, as cells over core. 54% at the top, as every standard cell of the block, tiles included, plus the SRAMs, over the top's core. Tap cells count as cells at both levels, as in the sign-off command's placement figures, and filler and decap cells do not. The sign-off command's figure at the top counts each tile's bounding box, so a project script measures both levels, at placement (``make check-tile``, ``make check-top``) and on the routed databases (``make check-utilization``).
    * - Timing
      - 909 ps at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup and 8 ps hold uncertainty, and hold also at FF. ``aclk`` runs at 1818 ps.
    * - Ports

@@ -102,7 +102,6 @@ handoff-views: $(if $(filter 1,$(HANDOFF_BUILD)),tile-views top-gds) $(HANDOFF_I
 	@$(call handoff_sdc,tile,shift)
 	@$(call handoff_sdc,top,func)
 	@$(call handoff_sdc,top,shift)
-	@cp $(PROJECT_ROOT)/constraints/top_reset_assertion.sdc $(HANDOFF_DIR)/top/sado_top_reset_assertion.sdc
 	@cd $(HANDOFF_DIR) && sha256sum tile/sado_tile* top/sado_top* > SHA256SUMS
 	@echo "handoff: views in $(HANDOFF_DIR)"
 

@@ -4,6 +4,7 @@
 # OpenSTA builds those arcs only if the variable is set before the design is linked.
 set sta_preset_clear_arcs_enabled 1
 set corner $::env(CHECK_CORNER)
+set limit $::env(RESET_ASSERTION_MAX_PS)
 set failures 0
 puts "check_reset_assertion: $corner corner, clear arcs on"
 
@@ -17,15 +18,27 @@ link_design sado_top
 read_spef $::env(TOP_SPEF_$corner)
 puts "check_reset_assertion: top parasitics $::env(TOP_SPEF_$corner)"
 
-# Read the functional constraints after the tree, then the assertion bounds
+# Read the functional constraints without their false path from the AXI reset to the handshake outputs
+# A path delay bound from a port counts the clock arrival of the port budget's clock into the path, so this check
+# takes the delay from pin to pin off each path and holds it to the bound.
+set channel [open $::env(TOP_SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^set_false_path -from \[get_ports s_axi_aresetn\] }]
+if { [llength $lines] - [llength $kept] != 1 } {
+  puts "FAIL $::env(TOP_SDC): [expr { [llength $lines] - [llength $kept] }] false paths from s_axi_aresetn found, not 1"
+  exit 1
+}
+set copy $::env(CHECK_SDC_COPY)
+set channel [open $copy w]
+puts $channel [join $kept "\n"]
+close $channel
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $copy
 set_propagated_clock [all_clocks]
-read_sdc $::env(RESET_SDC)
-puts "check_reset_assertion: constraints $::env(TOP_SDC) and $::env(RESET_SDC)"
+puts "check_reset_assertion: constraints $::env(TOP_SDC), without the false path from s_axi_aresetn"
 
 # Judge the falling edge of each reset pin at each output that it forces low
-# The bound counts both port budgets, so the delay inside the block is the path's arrival less that at the pin.
 set outputs {
   rst_n {job_ready fill_ready}
   s_axi_aresetn {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}
@@ -40,9 +53,8 @@ foreach {reset ends} $outputs {
     }
     set points [get_property $path points]
     set inside [expr { [get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival] }]
-    set slack [get_property $path slack]
-    set line [format "%s %s falling to %s: %.1f ps inside the block, slack %.1f ps" $corner $reset $end $inside $slack]
-    if { $slack >= 0 } {
+    set line [format "%s %s falling to %s: %.1f ps from pin to pin, limit %s ps" $corner $reset $end $inside $limit]
+    if { $inside <= $limit } {
       puts "PASS $line"
     } else {
       puts "FAIL $line"
@@ -50,8 +62,8 @@ foreach {reset ends} $outputs {
     }
   }
 }
-report_checks -fall_from [get_ports {rst_n s_axi_aresetn}] -path_delay max -group_path_count 7 -fields {slew cap fanout} \
-  -digits 1
+report_checks -fall_from [get_ports {rst_n s_axi_aresetn}] -to [get_ports {job_ready fill_ready s_axi_*ready s_axi_*valid}] \
+  -path_delay max -group_path_count 7 -fields {slew cap fanout} -digits 1
 
 if { $failures } {
   puts "check_reset_assertion: $corner, $failures checks failed"

@@ -189,8 +189,7 @@ module sado_axi_slave (
   end
 
   // Check that the handshake registers are clear while the reset pin rises
-  // The constraints take no timing from the rising edge of s_axi_aresetn to the handshake outputs, and this is what
-  // makes that safe.
+  // The constraints take no timing from s_axi_aresetn to the handshake outputs, and this is what makes that safe.
   always_ff @(posedge aclk) begin
     if (s_axi_aresetn && !reset_n) begin
       handshake_clear_at_release: assert (!(awready_q || wready_q || bvalid_q || arready_q || rvalid_q));
