@@ -21,20 +21,9 @@ puts "check_reset_assertion: top parasitics $::env(TOP_SPEF_$corner)"
 # Read the functional constraints without their false path from the AXI reset to the handshake outputs
 # A path delay bound from a port counts the clock arrival of the port budget's clock into the path, so this check
 # takes the delay from pin to pin off each path and holds it to the bound.
-set channel [open $::env(TOP_SDC)]
-set lines [split [read $channel] "\n"]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^set_false_path -from \[get_ports s_axi_aresetn\] }]
-if { [llength $lines] - [llength $kept] != 1 } {
-  puts "FAIL $::env(TOP_SDC): [expr { [llength $lines] - [llength $kept] }] false paths from s_axi_aresetn found, not 1"
-  exit 1
-}
-set copy $::env(CHECK_SDC_COPY)
-set channel [open $copy w]
-puts $channel [join $kept "\n"]
-close $channel
+source [file join [file dirname [info script]] sdc_without.tcl]
 set ::clock_tree_built 1
-read_sdc $copy
+read_sdc_without $::env(TOP_SDC) {^set_false_path -from \[get_ports s_axi_aresetn\] } 1 $::env(CHECK_SDC_COPY)
 set_propagated_clock [all_clocks]
 puts "check_reset_assertion: constraints $::env(TOP_SDC), without the false path from s_axi_aresetn"
 

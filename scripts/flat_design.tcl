@@ -83,28 +83,9 @@ if { $::env(CHECK_MODE) eq "shift" } {
 # did not end in 20 minutes (top-pass-6, SS, both with -divide_by 1 and with -combinational), where the same
 # constraints without it took 97 s. The AXI4-Lite ports lie at the top alone, where sign-off times them with the
 # tiles as macros; this check times the rest, across the hierarchy.
-set channel [open $::env(TOP_SDC)]
-set constraints [read $channel]
-close $channel
-set dropped 0
-set kept {}
-foreach line [split $constraints "\n"] {
-  if { [regexp {^create_generated_clock -name s_axi_aclk } $line] ||
-       [regexp {^set_(input|output)_delay -clock s_axi_aclk } $line] } {
-    incr dropped
-    continue
-  }
-  lappend kept $line
-}
-if { $dropped != 5 } {
-  puts "FAIL $::env(TOP_SDC): $dropped lines of the forwarded AXI clock found, not 5"
-  exit 1
-}
-set flat_sdc $::env(TOP_SDC_COPY)
-set channel [open $flat_sdc w]
-puts $channel [join $kept "\n"]
-close $channel
-read_sdc $flat_sdc
+source [file join [file dirname [info script]] sdc_without.tcl]
+read_sdc_without $::env(TOP_SDC) {^(create_generated_clock -name s_axi_aclk |set_(input|output)_delay -clock s_axi_aclk )} 5 \
+  $::env(TOP_SDC_COPY)
 puts "flat_design: constraints $::env(TOP_SDC), without the forwarded AXI clock s_axi_aclk and its 4 port budgets"
 
 # Leave the port paths to sign-off
