@@ -43,7 +43,7 @@ The read-back checks are these:
 * The routed top's DEF is read onto the tile's delivered abstract, and the placed tiles are linked to the tile's slow timing view. The abstract's pins must equal those of each tile timing view, plain and late. The top's abstract has the routed top's pins and outline.
 * For each level, corner and mode, the netlist is linked to the cells and to the level's own timing view, whose pins must equal the netlist's ports. The parasitics must cover every net with a load, and the constraints are read and timed. The late views are linked in the same way. Any warning from these sessions fails the target.
 
-In handoff-7 every read-back check passed.
+In handoff-9 every read-back check passed.
 
 
 Pins
@@ -242,6 +242,6 @@ Two reports come with the views. Both are written into ``BUILD/handoff`` and bot
 Open items
 ----------
 
-No item of the specification is open, and the project's pending list is empty. The tile's final cells fill 57.56% of its core (57.94% with the tap cells), within the specification's 58% (signoff-tile-11). The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). At FF the same check reads 80.9 ps inside each tile and 92.0 ps across the block. The specification takes skew at SS, so the tile's figure at FF is not judged, but it is 0.9 ps over the SS limit.
+One item of the specification is open. On the routed databases, every cell of the block with the tap cells of both levels and the SRAMs fills 54.21% of the top's core, against 54% (53.65% without the tap cells), and the project's pending list names it. The tile's routed cells fill 57.94% of its core with the tap cells, within 58%. The margins are thin in three places: the skew inside a tile (79.5 ps against 80 ps, clock-check-14), hold at FF (+3.9 ps at the top, +4.9 ps in the tile) and the top's setup (+26.2 ps). At FF the same check reads 80.9 ps inside each tile and 92.0 ps across the block. The specification takes skew at SS, so the tile's figure at FF is not judged, but it is 0.9 ps over the SS limit.
 
 The ECO on the routed top database only swaps cell flavours, and its repair that inserts cells stays off. The tile's routed-database stage swaps flavours only as well: clock gates and root buffers for its skew, and cells on hold paths (in tile-pass-10, 390 registers).

@@ -310,7 +310,7 @@ Both outlines were sized again at RTL freeze from the cell areas of the final la
      - 53.892 um, full height
      - Two bank columns of 16.72 um, the dispatch lane of 11.812 um between them and 8.64 um up to tile column 0 (see below).
 
-The width adds up as 1.08 + 53.892 + 4 x 116.64 + 3 x 3.456 + 4.32 + 1.08 = 537.3 um, and the height as 0.81 + 2 x 130.68 + 5.67 + 0.81 = 268.65 um. Every cell row is kept 1.08 um clear of the macros. The macro placement moves the tile array 12 nm west and the south row 6 nm north, so that the tiles' pins lie on the top's M4 and M5 tracks. The hub is then 53.88 um wide, the east strip 4.332 um and the central channel 5.64 um. By the specification's definition of utilization, the placed top of run top-grt-13 measures 51.7%, and its global route has no overflow.
+The width adds up as 1.08 + 53.892 + 4 x 116.64 + 3 x 3.456 + 4.32 + 1.08 = 537.3 um, and the height as 0.81 + 2 x 130.68 + 5.67 + 0.81 = 268.65 um. Every cell row is kept 1.08 um clear of the macros. The macro placement moves the tile array 12 nm west and the south row 6 nm north, so that the tiles' pins lie on the top's M4 and M5 tracks. The hub is then 53.88 um wide, the east strip 4.332 um and the central channel 5.64 um. By the specification's definition of utilization, the placed top of run top-grt-13 measures 51.7%, and its global route has no overflow. The routed top of top-pass-21 measures 54.21%, over the budget, because the tree, the hold repair and the top's own tap cells (354 um2 in short rows) add to the placed cells.
 
 Hub
 ~~~

@@ -1319,6 +1319,96 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - every step passed, exit status 0, about 14 minutes on eight cores
+   * - tile-pass-10, rebuilt in build21
+     - 3f62f39
+     - tile
+     - views (routed, ECO, GDS)
+     - +19.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 2,719 and 547 hold buffers as before; design area 8,524 um2 at global route; detailed route 99 minutes
+   * - signoff-tile-13
+     - 3f62f39, build21
+     - tile
+     - sign-off
+     - +19.7
+     - 
+     - +4.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks, the record compared (16 of 16)
+   * - scratch-top-floorplan-1
+     - 3f62f39, scratch
+     - top
+     - floorplan on the tile model from global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap cells 354 um2 (plain channels 171, hub 121, east strip 57)
+   * - early-top-scratch
+     - 3f62f39, scratch
+     - top
+     - early sign-off on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PARTIAL, lock, constrained, exceptions and sdc passed
+   * - ci-3f62f39
+     - 3f62f39, clean clone
+     - both
+     - ``bash .ci/run`` with only the system PATH set and an empty HOME folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, about 20 minutes on seven cores
+   * - top-pass-22
+     - 3f62f39, build21
+     - top
+     - GDS, not kept
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - the AXI reset's bound in the constraints; 1,085 hold buffers at global route
+   * - signoff-top-13
+     - 3f62f39, build21
+     - top
+     - sign-off, stopped after the timing and clock checks
+     - -38.8
+     - 
+     - -1.2 (FF)
+     - 
+     - 
+     - slack and clocks FAIL: the bound counted the s_axi_aclk port's arrival; port skew 50.0 ps at the core reset synchronizer; equiv PASS with test_mode free
+   * - check-utilization-1
+     - 3f62f39, build21
+     - both
+     - utilization on the routed databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile 57.94% PASS; top 54.22% FAIL (top-pass-22)
+   * - top-pass-23
+     - e418d2a, build22
+     - top
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - top-pass-21 again: 308,047 um, 1,022 hold buffers at global route, 7,589 to 0 violations; pictures byte for byte
 
 Records
 -------
@@ -1339,3 +1429,4 @@ Records
 * `Tenth pass <tenth-pass.rst>`_ covers tile-pass-8, tile-pass-9, top-pass-20, release 1.0 and release-build-1.
 * `Eleventh pass <eleventh-pass.rst>`_ covers tile-pass-10, top-pass-21, release 1.1 and release-build-2.
 * `Twelfth pass <twelfth-pass.rst>`_ covers release-build-3 and release 1.2.
+* `Thirteenth pass <thirteenth-pass.rst>`_ covers the rebuild in build21 and build22, top-pass-22 and top-pass-23, and the checks added for utilization and the reset assertion.
