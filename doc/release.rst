@@ -5,7 +5,7 @@ Sado-RTI releases
 After release 1.2
 =================
 
-The state after release 1.2 is not a release. Its layout is release 1.2's: rebuilt from an empty build folder, the tile came out as tile-pass-10 and the top as top-pass-21, figure for figure, and the sign-off command passed on the tile (signoff-tile-13, with the recorded figures compared). On the top (signoff-top-14) every check that had ended passed, and its DRC was still running when this was written. What changed is what is measured and bounded:
+The state after release 1.2 is not a release. Its layout is release 1.2's: rebuilt from an empty build folder, the tile came out as tile-pass-10 and the top as top-pass-21, figure for figure, and the sign-off command passed on both levels with the recorded figures compared (signoff-tile-13, 28 checks; signoff-top-14, 30 checks). What changed is what is measured and bounded:
 
 * The top's utilization is now judged on the routed databases by the specification's definition, with the tap cells of both levels counted and filler and decap cells left out (``make check-utilization``). It reads 54.21% against 54% (53.65% without tap cells), so release 1.2 and this state miss that target, and ``signoff/pending`` lists it. The tile reads 57.94%, within 58%.
 * Each reset's assertion at the outputs that it forces low is held to 909 ps from pin to pin at SS and FF (``make check-reset-assertion``), through the reset synchronizer's clear arcs for ``rst_n``.

@@ -1409,6 +1409,46 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 0
      - 0
      - top-pass-21 again: 308,047 um, 1,022 hold buffers at global route, 7,589 to 0 violations; pictures byte for byte
+   * - signoff-top-14
+     - fa08ca7, build22 (top-pass-23)
+     - top
+     - sign-off
+     - +26.2
+     - 
+     - +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 30 checks, the record compared (16 of 16)
+   * - own checks in build22
+     - fa08ca7, build22
+     - both
+     - flat timing, clock tree, stage timing, fanout, reset assertion, utilization, four-state, scan shift
+     - +19.7 (flat)
+     - 
+     - +3.9 (flat, FF)
+     - 
+     - 
+     - all passed but utilization: top 54.21% FAIL, tile 57.94%; reset assertion 699.4 ps at most against 909 ps
+   * - check-top-20, check-top-21
+     - 3f62f39 and e418d2a
+     - top
+     - floorplan and constraint checks at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all passed, 52.54% (top-pass-22 and top-pass-23)
+   * - handoff-9
+     - fa08ca7, build22
+     - both
+     - ``make handoff handoff-reports``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view read back; 39 of 39 stages within bounds; fanout at most 24
 
 Records
 -------

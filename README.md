@@ -4,7 +4,7 @@ Sado-RTI is the displaced micro-triangle intersection unit of a ray-tracing core
 
 ![top-pass-21, routed (make pictures on its database; top-pass-23, its rebuild in this pass, draws byte for byte the same), in the 537.3 x 268.65 um floorplan: hub with lattice banks and queue register files on the west, 2 x 4 tiles, central channel and east strip](runs/pictures/top_route.png)
 
-The block is **not signed off**: one target of the specification is missed. Measured by the specification's definition on the routed databases, with the tap cells of both levels counted, the top's utilization is 54.21% against 54% (53.65% without tap cells); `signoff/pending` lists it, and every other target is met. This pass rebuilt both levels from an empty build folder at the current constraints and flow: the tile came out as tile-pass-10 and the top as top-pass-21, figure for figure, and the sign-off command passed on the tile (signoff-tile-13, with the recorded figures compared). On the top (signoff-top-14) every check that had ended when this was written passed, with setup +26.2 ps and hold +3.9 ps; its DRC was still running. The own checks passed there too, apart from the utilization check: flat timing at SS and FF in both modes, the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), the reset assertion bound (699.4 ps at most, against 909 ps), the stage timing, the register fanout, the four-state simulation and scan shift through every chain. Release 1.2 (c1cb5be, release-build-3) is the same layout, so it misses the same target. The details are in runs/thirteenth-pass.rst, and the release note is doc/release.rst.
+The block is **not signed off**: one target of the specification is missed. Measured by the specification's definition on the routed databases, with the tap cells of both levels counted, the top's utilization is 54.21% against 54% (53.65% without tap cells); `signoff/pending` lists it, and every other target is met. This pass rebuilt both levels from an empty build folder at the current constraints and flow: the tile came out as tile-pass-10 and the top as top-pass-21, figure for figure, and the sign-off command passed on each with the recorded figures compared (signoff-tile-13, 28 checks; signoff-top-14, 30 checks), with setup +26.2 ps and hold +3.9 ps at the top. The own checks passed there too, apart from the utilization check: flat timing at SS and FF in both modes, the block's clock insertion (574.8 ps) and skew (91.0 ps), the skew inside each tile (79.5 ps, against 80 ps), the reset assertion bound (699.4 ps at most, against 909 ps), the stage timing, the register fanout, the four-state simulation and scan shift through every chain. Release 1.2 (c1cb5be, release-build-3) is the same layout, so it misses the same target. The details are in runs/thirteenth-pass.rst, and the release note is doc/release.rst.
 
 ## Targets and measured results
 
@@ -63,7 +63,7 @@ RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reas
 
 Closed so far:
 
-- This pass (runs/thirteenth-pass.rst) rebuilt both levels from an empty build folder at the current constraints and flow, and the sign-off command passed on the tile (signoff-tile-13, 28 checks, the recorded figures compared); on the top (signoff-top-14) every check that had ended passed, and its DRC was still running when this was written. The databases reproduce tile-pass-10 and top-pass-21 figure for figure. The top's equivalence checks now run with `test_mode` free, and pass.
+- This pass (runs/thirteenth-pass.rst) rebuilt both levels from an empty build folder at the current constraints and flow, and the sign-off command passed on each with the recorded figures compared: signoff-tile-13 (28 checks) and signoff-top-14 (30 checks). The databases reproduce tile-pass-10 and top-pass-21 figure for figure. The top's equivalence checks now run with `test_mode` free, and pass.
 - Release 1.2 (c1cb5be) was built by one `make signoff` on a clean checkout (release-build-3): signoff-tile-12 and signoff-top-12 each SIGNOFF PASS with the recorded figures compared, every own check of that time passed, and `make signoff` ended with status 0. The top's utilization was then judged at placement only, and measured on the routed databases it misses the target (below).
 - The tile's utilization now meets the specification (runs/eleventh-pass.rst): the tree stage repairs hold to 8 ps in place of 15 ps, the global route repairs setup to 10 ps and hold once more on its own, and the routed tile's stage slows the hold paths that its clock swaps shorten by slower flavours (390 registers from LVT to RVT). The final cells fill 57.56% of the core (57.94% with the tap cells).
 - The skew inside each tile meets the specification, by 0.5 ps: the routed tile's stage slows the clock gates whose registers come early (54 cells to slower flavours, 99.3 ps to 79.4 ps), and the flat check reads 79.4 to 79.5 ps in the top. The latest registers are one lattice row's, whose root net is the longest of the 24 rows' (103.2 um against a median of 44.4 um, 70.0 um of it on M4; runs/eleventh-pass.rst).
