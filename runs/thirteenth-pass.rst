@@ -67,7 +67,7 @@ Sign-off, own checks and hand-off on tile-pass-10 and top-pass-23
 These ran side by side from 22:34 on build22, the top's sign-off on eight cores and the own checks and the hand-off on the others.
 
 * ``signoff run signoff/top.toml`` (signoff-top-14): **SIGNOFF PASS**, 30 checks, the record compared and passed (16 of 16 items), with every figure top-pass-21's: setup +26.191 ps, hold +3.876 ps, cell area 2,604.7 um2, 18,932 timed endpoints, 7 exceptions, power 223.37 mW. Among the checks are slack (48 of 48), clocks (16 of 16, the port skew within its limit), equiv (6 of 6, with ``test_mode`` free), rtl, crossings, drc, lvs and ir.
-* ``make check-own``, ``make four-state`` and ``make scan-shift`` (own checks in build22): flat timing passed at SS (setup +19.7 ps, hold +18.3 ps) and FF (setup +304.4 ps, hold +3.9 ps) in both modes; insertion 574.8 ps, block skew 91.0 ps, 496.7 ps through the divider, and 79.4 to 79.5 ps inside each tile at SS; the 39 stages within 60% to 100% of the period; largest register fanout 24; the four-state simulation; scan shift through the tile's 4 chains (``SCAN SHIFT PASS``). and the top's 8 chains (``SCAN SHIFT PASS``). The sequence ended with status 1, from the utilization check alone.
+* ``make check-own``, ``make four-state`` and ``make scan-shift`` (own checks in build22): flat timing passed at SS (setup +19.7 ps, hold +18.3 ps) and FF (setup +304.4 ps, hold +3.9 ps) in both modes; insertion 574.8 ps, block skew 91.0 ps, 496.7 ps through the divider, and 79.4 to 79.5 ps inside each tile at SS; the 39 stages within 60% to 100% of the period; largest register fanout 24; the four-state simulation; scan shift through the tile's 4 chains and the top's 8 (``SCAN SHIFT PASS`` for each). The sequence ended with status 1, from the utilization check alone.
 * ``make check-reset-assertion`` on build22: ``rst_n`` to ``job_ready`` and ``fill_ready`` 630.4 and 638.7 ps at SS, 333.4 and 337.6 ps at FF; ``s_axi_aresetn`` to the five handshake outputs 608.0 to 699.4 ps at SS and 284.9 to 326.3 ps at FF, all within 909 ps. The AXI paths are longer than top-pass-22's (125 to 128 ps at SS), whose flow saw a bound on them, since the false path leaves them to the flow's design repair alone.
 * ``make check-utilization`` on build22: the tile 57.94%, passed; the top **54.21%** (its own cells 2,958 um2 with 354 um2 of tap cells), failed. Without the tap cells of both levels the figure would be 53.65%. ``signoff/pending`` lists it as top_utilization.
 * ``make handoff handoff-reports HANDOFF_RUN=build22`` (handoff-9): every view of both levels written one corner a session and read back, with no failure; stage timing report PASS, 39 of 39 stages within bounds; fanout report PASS, largest 24 loads, 276 registers cloned into 986.
