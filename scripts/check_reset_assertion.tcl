@@ -51,7 +51,7 @@ foreach {reset ends} $outputs {
     }
   }
 }
-report_checks -fall_from [get_ports {rst_n s_axi_aresetn}] -to [get_ports {job_ready fill_ready s_axi_*ready s_axi_*valid}] \
+report_checks -fall_from [get_ports [dict keys $outputs]] -to [get_ports [concat {*}[dict values $outputs]]] \
   -path_delay max -group_path_count 7 -fields {slew cap fanout} -digits 1
 
 if { $failures } {
