@@ -41,6 +41,8 @@ The top's sign-off run (signoff-top-13, with ``--record``) was stopped after its
 * The two hold misses at FF and SS, of 1.2 ps and 0.15 ps, are scan inputs in the functional mode.
 * The own checks on it: flat timing at SS passed in both modes, and at FF the functional mode read the same hold miss (-1.2 ps). ``make check-utilization``: the tile 57.94% (8,524 um2 over 14,713 um2, tap cells counted), and the top **54.22%** (top cells 2,965 um2 with its 354 um2 of tap cells, 8 tiles of 8,524 um2, SRAMs 6,320 um2, over a core of 142,898 um2), over 54%: the check failed on this layout.
 
+runs/pictures/top_pass22_route.png shows top-pass-22, drawn by scripts/write_def.tcl and scripts/layout_picture.py (the steps of ``make pictures``) from build21's database.
+
 A probe of a fix for the port skew, on top-pass-22's placement in a scratch folder: feeding the synchronizer's two flops from the end of the hub's branch through a tap and a buffer beside each, as the clock gates are fed, and balancing that group to the tree's target, the tree stage put them at 432.7 ps against a target of 433.0 ps with 10 delay buffers (296.2 ps before the buffers). It was not adopted, because returning to top-pass-21's constraints gives top-pass-21's tree, whose port skew passed.
 
 What changed after it (e418d2a)
