@@ -27,6 +27,7 @@ module sado_top_tb;
   localparam int FILL_FLAG_AFTER_DISPATCH = 1;
   localparam int RACE_TRIALS = 14;
   localparam int SINGLE_LOAD_TRIALS = 32;
+  localparam int WAIT_TRIALS = 8;
 
   // Register map
   localparam logic [7:0] CONTROL = 8'h00;
@@ -935,15 +936,26 @@ module sado_top_tb;
   endtask
 
   // Refill a lattice while two jobs load it, or while one job loads it and one loads another lattice; the credits
-  // decide when they leave the queue. The mixed phase RACE_TRIALS runs last.
+  // decide when they leave the queue. The wait trials come last and refill while two jobs load, in four beat orders,
+  // so that the job sent after the refill waits at the head while beats of its lattice are written one by one; each
+  // must raise STALL_FILL. The mixed phase RACE_TRIALS runs after all trials.
   task automatic run_fill_races();
     int number;
     int jobs;
+    bit single_load;
+    bit wait_trial;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
 
     credit_auto = 1'b0;
     power_up(0);
-    for (int trial = 0; trial < RACE_TRIALS + SINGLE_LOAD_TRIALS; trial++) begin
+    for (int trial = 0; trial < RACE_TRIALS + SINGLE_LOAD_TRIALS + WAIT_TRIALS; trial++) begin
       number = trial < RACE_TRIALS ? trial : trial + 1;
+      single_load = trial >= RACE_TRIALS && trial < RACE_TRIALS + SINGLE_LOAD_TRIALS;
+      wait_trial = trial >= RACE_TRIALS + SINGLE_LOAD_TRIALS;
+      if (wait_trial) begin
+        read_register(STALL_FILL, stall_before);
+      end
       race_dispatch_cycle = WATCHDOG_CYCLES;
       start_phase(number);
       while (phase_jobs_accepted < 2) begin
@@ -953,7 +965,7 @@ module sado_top_tb;
 
       // Grant so that the bank phase of the raced load moves on by one from trial to trial, against the round robin,
       // which moves on by the trial's jobs
-      if (trial >= RACE_TRIALS) begin
+      if (single_load) begin
         jobs = phase_job_end[number] - phase_job_first[number];
         while ((cycle + (trial - RACE_TRIALS) * (jobs - 1)) % 8 != 0) begin
           cycles(1);
@@ -966,6 +978,13 @@ module sado_top_tb;
       end
       grant(1);
       finish_phase();
+      if (wait_trial) begin
+        read_register(STALL_FILL, stall_after);
+        if (stall_after == stall_before) begin
+          fail($sformatf("wait trial %0d: STALL_FILL did not count, so the job after the refill never waited at the head",
+                         trial - RACE_TRIALS - SINGLE_LOAD_TRIALS));
+        end
+      end
     end
     credit_auto = 1'b1;
     credit_delay_max = 2;

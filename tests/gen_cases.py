@@ -2,6 +2,7 @@
 """Sado-RTI bench cases"""
 
 import argparse
+import itertools
 import pathlib
 import random
 import sys
@@ -9,8 +10,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from sado_model import (CELL, CELL_BITS, FRACTION_BITS, ONE, Job, Trace, fill_beats, flat_lattice,  # noqa: E402
-                        clamp, lattice_from_function, pack_lattice, run_job, unpack_lattice)
+from sado_model import (CELL, CELL_BITS, FRACTION_BITS, ONE, Job, Result, Trace, fill_beats,  # noqa: E402
+                        flat_lattice, clamp, lattice_from_function, pack_lattice, run_job, unpack_lattice)
 
 COMMAND = "python3 tests/gen_cases.py"
 
@@ -483,6 +484,7 @@ def top_gaps(generator):
 
 RACE_TRIALS = 14
 SINGLE_LOAD_TRIALS = 32
+WAIT_TRIALS = 8
 
 
 def race_lattices():
@@ -542,6 +544,10 @@ def top_fill_races(generator):
     # Refill a lattice while a single load reads it, with the beats of another lattice between its own
     for trial in range(SINGLE_LOAD_TRIALS):
         single_load_trial(scenario, generator, trial, old, new)
+
+    # Hold a job at the head while the refill of its lattice is written beat by beat
+    for trial in range(WAIT_TRIALS):
+        wait_trial(scenario, trial, old, new)
     return scenario
 
 
@@ -580,6 +586,57 @@ def single_load_trial(scenario, generator, trial, old, new):
 
     # Send a job in the cycle after the last beat; it must see the new lattice
     scenario.job(slot, race_probe(), fills_needed=scenario.phase_beats, image=new)
+
+
+WAIT_PROBE_CELLS = [(0, 0), (3, 1), (0, 3), (0, 6)]
+
+
+def wait_probe(beat):
+    """Descend through the new lattice inside the lower micro-triangles of one cell, whose three vertices lie in the
+    two rows of one beat and in both of them, and stay above the old lattice."""
+    i, j = WAIT_PROBE_CELLS[beat]
+    u = (i << CELL_BITS) + CELL // 8
+    v = (j << CELL_BITS) + CELL // 8
+    return (u, v, ONE * 13 // 16 - ONE // 256, CELL // 64, 0, -(ONE // 128))
+
+
+def wait_trial(scenario, trial, old, new):
+    """Queue two jobs on the raced lattice and refill it while both load it, in the order that starts with beat
+    trial mod 4, then send a job whose result tells whether it saw the whole refill. The loads hold every beat of the
+    refill, so the job reaches the head while beats of its lattice wait behind the oldest, and these are written one
+    beat after another. The job's ray reads only the last beat of the refill, and any row of that beat left old
+    changes its result, whatever the other rows hold."""
+    scenario.start_phase(RACE_TRIALS + 1 + SINGLE_LOAD_TRIALS + trial)
+    slot = 160 + trial
+    first = trial % 4
+    last = (first + 3) % 4
+    rays = race_rays()
+    probe = wait_probe(last)
+
+    expected = run_job(new, Job(0, 0, *probe)).pack()
+    assert Result.unpack(expected).hit
+    others = [row for row in range(8) if row // 2 != last]
+    for kept in ([], [2 * last], [2 * last + 1]):
+        for count in range(len(others) + 1):
+            for rows in itertools.combinations(others, count):
+                mixed = mixed_lattice(old, new, list(rows) + kept)
+                assert run_job(mixed, Job(0, 0, *probe)).pack() != expected, (trial, rows, kept)
+
+    # Load the old lattice and queue two jobs on it
+    scenario.fill(slot, old)
+    for ray in rays:
+        scenario.job(slot, ray)
+
+    # Refill while both loads run, starting with beat first
+    new_beats = fill_beats(slot, new)
+    for step in range(4):
+        address, data = new_beats[(first + step) % 4]
+        scenario.fills.append(fill_record(address, data, len(rays), 0, trial // 4 if step == 0 else 0,
+                                          FILL_FLAG_AFTER_DISPATCH if step == 0 else 0, scenario.phase))
+    scenario.phase_beats += 4
+
+    # Send the job in the cycle after the last beat
+    scenario.job(slot, probe, fills_needed=scenario.phase_beats, image=new)
 
 
 def top_credits(generator):
