@@ -32,7 +32,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A fill row of a lattice is written into a bank while a lane loads that lattice, so the tile gets rows from two versions. A fill can also overtake a queued job.
      - high
      - A fill row waits while any running load reads its lattice. A job sees its lattice as of its dispatch, and the interface sets the fill and refill rules.
-     - ``fill_races`` and ``workload``.
+     - ``fill_races`` (its race, single-load and wait trials) and ``workload``.
    * - R5
      - Credit pulses sent while the core reset still holds the counter are lost, and a depth under 48 cannot sustain full rate.
      - high

@@ -1449,13 +1449,23 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - every view read back; 39 of 39 stages within bounds; fanout at most 24
+   * - function-4
+     - 5829879
+     - top
+     - lock, design, bench, coverage and mutants on the RTL (signoff --only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 9 of 9 runs with the wait trials of ``fill_races``, lines 750/750, branches 312/312, mutants 30/30 and 20/20
 
 Records
 -------
 
 * `Trial netlist <trial-netlist.rst>`_ covers trial-tile-1 to trial-tile-3, trial-top-1 and trial-top-2.
 * `Early checks <early-checks.rst>`_ covers early-1.
-* `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6 and function-2.
+* `Mutants and coverage <mutants.rst>`_ covers function-52aeeb6, function-2, function-3 and function-4.
 * `Reset and scan simulations <reset-and-scan-simulations.rst>`_ covers four-state-1 and scan-shift-1.
 * `First pass <first-pass.rst>`_ covers trial-top-3, tile-pass-1, tile-clone-1, top-grt-1 to top-grt-5, signoff-tile-1 and scan-shift-2.
 * `Second pass <second-pass.rst>`_ covers the tile rebuilt with register clones and the top's global route.

@@ -2,6 +2,50 @@
 Mutants and coverage
 =====================
 
+Function-4
+----------
+
+A one-line fault in the fill buffer passed every top run: in ``assign other_kept = |match_kept | new_kept;`` (``rtl/top/sado_fill_buffer.sv``, line 218) the second OR turned into an AND. ``other_kept`` keeps the head's waiting flag up in the cycles in which the queue keeps its head, while ``other_loaded`` sets it when a new head loads. ``new_kept`` cannot be true for the head under the fill rules of the interface, since it would need a beat of the head's lattice accepted after the job, so with the fault the flag stays up only while the oldest beat is of the head's lattice and is not written in that cycle. A job then goes to its tile in the cycle after the oldest beat of its lattice is written, or as soon as a beat of another lattice is the oldest, with later beats of its lattice still in the buffer, and it reads their old rows.
+
+A scratch copy of the RTL with the fault, run with a monitor on the fill buffer that is not part of the bench, dispatched four probes of the race trials of ``fill_races`` with beats of their lattice waiting, and three jobs in ``core_reset`` and five in ``reset_minimum`` with the last beat of their lattice waiting. Every result matched. The race probe's result depends on rows 0 to 3 alone (with those rows new it equals the new lattice's result), and at each of its early dispatches the oldest beat was beat 1 or a later one.
+
+The test that was missing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight wait trials now end the ``fill_races`` run, in phases 47 to 54. Each fills a lattice, queues two jobs on it and refills it while both load, so that the loads hold every beat of the refill, then sends a job in the cycle after the last beat. The refill of trial k starts with beat k mod 4 and its first beat waits k div 4 cycles (0 or 1). The job reaches the head while the refill waits, and the beats are then written one after another. Its ray descends through the new lattice inside the lower micro-triangles of one cell whose three vertices lie in the two rows of the refill's last beat, and in both rows, so it hits the new lattice and reads no other beat. The case generator checks that leaving either row of that beat old, or both, changes the result, for each of the 64 states of the other six rows, and it stops with an assertion error when given the ray of another beat. The bench also checks that ``STALL_FILL`` rises in each wait trial, so that the trials keep a job waiting at the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - ``fill_races`` with the wait trials
+   * - the fault of line 218
+     - fails at all eight probes, a miss where a hit is expected: ``tag 350ac7 result 0000000000350ac7, expected c000f1e001350ac7``
+   * - ``stall_fill`` tied low in the dispatcher
+     - fails the eight ``STALL_FILL`` checks: ``wait trial 0: STALL_FILL did not count, so the job after the refill never waited at the head``
+   * - unchanged
+     - passes, and so do the other eight runs; 222 results checked in 6,983 cycles (198 in 5,959 before)
+
+These scratch runs used Verilator builds of the bench outside the sign-off command. Run function-4 then ran ``signoff run signoff/top.toml --only lock,design,bench,mutants,coverage -j 8`` on the RTL and bench of commit 5829879:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - All mutants
+     - Control mutants
+     - Lines
+     - Branches
+   * - 30 of 30 (one of them hung, which counts as caught)
+     - 20 of 20, 1 other proved equivalent
+     - 750 of 750, 100%
+     - 312 of 312, 100%
+
+The bench took 76 s, coverage 95 s and mutants 340 s. The sign-off command's draw does not hold the fault of line 218; that fault was run only on the scratch copy.
+
+Left open: the probe reads only the last beat of the refill. When that beat is the oldest and is written at the edge of the cycle in which a faulty flag lets the job go, the job sees it anyway, and only the result's cycle moves. The bench checks result cycles only for the probe jobs of ``workload`` and ``r9``, and ``STALL_FILL`` only for rising, so a fault that lowers the flag in that one cycle alone would pass.
+
 Function-3
 ----------
 

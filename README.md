@@ -30,7 +30,7 @@ The block is **not signed off**: one target of the specification is missed. Meas
 | DRC, LVS | clean | tile-pass-10: DRC and LVS PASS; top-pass-21: DRC (258 rules) and LVS PASS, routing clean | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
 | electrical (slew, capacitance, fanout) | the sign-off command's limits | tile-pass-10: PASS; top-pass-21: PASS, worst slew 289.1 ps at SS against 320 ps | signoff-tile-12; signoff-top-12 in release-build-3, c1cb5be |
 | scan | full scan, clock gating | tile-pass-10: 4 chains of 2,099 flops shifted intact on the routed tile netlist (2,739 shifts checked on each); top-pass-21: all 8 chains (73 to 10,495 flops) shifted intact on the routed top netlist, in which every tile stands in as a model of its four chains of 2,099 flops | the scan shift check in release-build-3, c1cb5be (first in scan-shift-11 at 0669700) |
-| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-12 and signoff-top-12 in release-build-3, c1cb5be; formal-1 for mutant 25 |
+| mutants, coverage | the sign-off command's bars | tile 29 of 30 and 20 of 20 (signoff-tile-7's survivor, mutant 25, is proved harmless under the tile's input rules in formal-1), lines and branches 100%; top 30 of 30 and 20 of 20, lines 750 of 750 and branches 312 of 312 | signoff-tile-12 and signoff-top-12 in release-build-3, c1cb5be; formal-1 for mutant 25; the top's figures again in function-4 on 5829879, whose bench adds the wait trials of `fill_races` |
 
 ## Using the repository
 
