@@ -1459,6 +1459,66 @@ Each row is one run of the flow or of the sign-off command. Slack is setup slack
      - 
      - 
      - bench 9 of 9 runs with the wait trials of ``fill_races``, lines 750/750, branches 312/312, mutants 30/30 and 20/20
+   * - ci-c441f6a
+     - c441f6a, clean clone
+     - both
+     - ``bash .ci/run`` with PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set and an empty HOME folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed, exit status 0, 15 minutes on seven cores
+   * - make-signoff-1
+     - 5829879, build23
+     - both
+     - ``make signoff`` from an empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - status 1, from the top's utilization (54.21%) alone; every other step passed
+   * - signoff-tile-14
+     - 5829879, build23 (tile-pass-10 again)
+     - tile
+     - sign-off
+     - +19.7
+     - 
+     - +4.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 28 checks, the record compared (16 of 16)
+   * - top-pass-24
+     - 5829879, build23
+     - top
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - top-pass-21 again; pictures byte for byte
+   * - signoff-top-15
+     - 5829879, build23 (top-pass-24)
+     - top
+     - sign-off
+     - +26.2
+     - 
+     - +3.9
+     - 
+     - 0 markers
+     - SIGNOFF PASS, 30 checks, the record compared (16 of 16); gate simulation of the nine runs with the wait trials, 18 of 18
+   * - own checks in build23
+     - 5829879, build23
+     - both
+     - flat timing, clock tree, stage timing, fanout, reset assertion, utilization, four-state, scan shift
+     - +19.7 (flat)
+     - 
+     - +3.9 (flat, FF)
+     - 
+     - 
+     - all passed but utilization: top 54.21% FAIL, tile 57.94%; reset assertion 699.4 ps at most against 909 ps
 
 Records
 -------
@@ -1480,3 +1540,4 @@ Records
 * `Eleventh pass <eleventh-pass.rst>`_ covers tile-pass-10, top-pass-21, release 1.1 and release-build-2.
 * `Twelfth pass <twelfth-pass.rst>`_ covers release-build-3 and release 1.2.
 * `Thirteenth pass <thirteenth-pass.rst>`_ covers the rebuild in build21 and build22, top-pass-22 and top-pass-23, and the checks added for utilization and the reset assertion.
+* `Fourteenth pass <fourteenth-pass.rst>`_ covers the wait trials of ``fill_races``, ci-c441f6a and make-signoff-1 (signoff-tile-14, top-pass-24, signoff-top-15).
