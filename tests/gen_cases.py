@@ -592,8 +592,8 @@ WAIT_PROBE_CELLS = [(0, 0), (3, 1), (0, 3), (0, 6)]
 
 
 def wait_probe(beat):
-    """Descend through the new lattice inside the lower micro-triangles of one cell, whose three vertices lie in the
-    two rows of one beat and in both of them, and stay above the old lattice."""
+    """Descend through the new lattice inside the lower micro-triangle of one cell, whose three vertices lie in the two
+    rows of one beat with at least one in each row, and stay above the old lattice."""
     i, j = WAIT_PROBE_CELLS[beat]
     u = (i << CELL_BITS) + CELL // 8
     v = (j << CELL_BITS) + CELL // 8
