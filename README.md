@@ -63,7 +63,7 @@ RTL freeze was declared at 6e8680f. Since then the RTL has changed only for reas
 
 Closed so far:
 
-- The top bench's `fill_races` run ends with eight wait trials (runs/fourteenth-pass.rst, runs/mutants.rst section Function-4), which hold a job at the head while its lattice's refill is written beat by beat, with a ray that reads only the refill's last beat, so a job let go before the whole refill is written gets a wrong result. A scratch copy of the fill buffer whose `other_kept` ANDs its two terms fails all eight. function-4 (mutants 30 of 30 and 20 of 20, lines and branches 100%), ci-c441f6a and make-signoff-1 passed with them, the last apart from the top's utilization.
+- The top bench's `fill_races` run ends with eight wait trials (runs/fourteenth-pass.rst, runs/mutants.rst section Function-4), which hold a job at the head while its lattice's refill is written beat by beat, with a ray that reads only the refill's last beat, so a job let go while the last beat of the refill still waits gets a result other than the expected one. A scratch copy of the fill buffer whose `other_kept` ANDs its two terms fails all eight. function-4 (mutants 30 of 30 and 20 of 20, lines and branches 100%), ci-c441f6a and make-signoff-1 passed with them, the last apart from the top's utilization.
 - The thirteenth pass (runs/thirteenth-pass.rst) rebuilt both levels from an empty build folder at the current constraints and flow, and the sign-off command passed on each with the recorded figures compared: signoff-tile-13 (28 checks) and signoff-top-14 (30 checks). The databases reproduce tile-pass-10 and top-pass-21 figure for figure. The top's equivalence checks now run with `test_mode` free, and pass.
 - Release 1.2 (c1cb5be) was built by one `make signoff` on a clean checkout (release-build-3): signoff-tile-12 and signoff-top-12 each SIGNOFF PASS with the recorded figures compared, every own check of that time passed, and `make signoff` ended with status 0. The top's utilization was then judged at placement only, and measured on the routed databases it misses the target (below).
 - The tile's utilization now meets the specification (runs/eleventh-pass.rst): the tree stage repairs hold to 8 ps in place of 15 ps, the global route repairs setup to 10 ps and hold once more on its own, and the routed tile's stage slows the hold paths that its clock swaps shorten by slower flavours (390 registers from LVT to RVT). The final cells fill 57.56% of the core (57.94% with the tap cells).
