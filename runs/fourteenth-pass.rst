@@ -28,5 +28,5 @@ What was not done
 -----------------
 
 * No new layout of the top for its utilization, which stays at 54.21% against 54% (``signoff/pending``, top_utilization); this pass took up the fault alone.
-* The wait trials read only the last beat of each refill. A fault that lowers the waiting flag only in the cycle in which that beat is written would move the job's result by one cycle and change no data, and the bench checks result cycles only for the probe jobs of ``workload`` and ``r9``, and ``STALL_FILL`` only for rising (runs/mutants.rst, section Function-4).
+* No test for a fault that lowers the waiting flag only in the cycle in which the last beat of a refill is written; runs/mutants.rst, section Function-4, gives why the wait trials cannot show it.
 * The hand-off views were not written again in this pass.

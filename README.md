@@ -81,4 +81,4 @@ Open:
 - The top bench's wait trials read only the last beat of each refill: a fault that lowers the fill-waiting flag only in the cycle in which that beat is written changes no data, only the result's cycle, which the bench checks only for the probe jobs of `workload` and `r9` (runs/mutants.rst, Function-4).
 - The ECO on the routed database swaps cell flavours only; the repair that inserts cells stays off, since a new detailed-route session takes up every wired net again.
 
-`make handoff handoff-reports` on build22 (tile-pass-10 and top-pass-23) wrote every view of both levels and both reports, and read each view back (handoff-9, every read-back check passed, 39 of 39 stages within bounds, fanout at most 24).
+`make handoff handoff-reports` on build22 (tile-pass-10 and top-pass-23) wrote every view of both levels and both reports, and read each view back (handoff-9, every read-back check passed, 39 of 39 stages within bounds, fanout at most 24). They were not written again on build23 (make-signoff-1), whose databases have the same figures.
